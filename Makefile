@@ -22,7 +22,7 @@ SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/config.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
   flow/pins.tcl flow/pin_order.cfg flow/post_floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl \
   flow/grid_check.tcl
-PLACE_INPUTS = flow/config.mk flow/post_global_place.tcl flow/tie_regroup.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/check_place.tcl flow/grid_check.tcl
+PLACE_INPUTS = flow/config.mk flow/place.mk flow/unit_regions.tcl flow/post_global_place.tcl flow/tie_regroup.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/check_place.tcl flow/grid_check.tcl
 CTS_INPUTS = flow/cts.mk flow/fanout_trees.tcl flow/macro_clock_pre.tcl flow/post_cts.tcl
 ROUTE_INPUTS = flow/route.mk
 FINAL_INPUTS = flow/route.mk
@@ -50,8 +50,11 @@ endef
 
 all: place
 
+# ORFS writes ABC's clock period into clock_period.txt only when the file is older than the
+# SDC, so a changed ABC_CLOCK_PERIOD_IN_PS would be ignored in a kept work folder
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,\
+	  rm -f $(RESULTS)/clock_period.txt; \
 	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
@@ -140,8 +143,21 @@ own-checks:
 	$(MAKE) scan-shift scan-shift-bad SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) check-place check-place-bad CHECK_ODB=$(FINAL_ODB)
 	$(MAKE) check-clock check-clock-bad CLOCK_ODB=$(FINAL_ODB)
+	$(MAKE) power-sources-check power-sources-check-bad POWER_ODB=$(FINAL_ODB)
 
-# signoff's power feed points, written into signoff/chabazite.toml from the block's grid
-.PHONY: power-sources
+# signoff's power feed points, written into signoff/chabazite.toml from the block's grid; the
+# check compares them with a database's grid, and its bad case with points for a 100 um pitch
+POWER_ODB ?= $(RESULTS)/2_floorplan.odb
+.PHONY: power-sources power-sources-check power-sources-check-bad
 power-sources: floorplan
 	openroad -python -exit checks/power_sources.py --odb $(RESULTS)/2_floorplan.odb --write signoff/chabazite.toml
+
+power-sources-check:
+	openroad -python -exit checks/power_sources.py --odb $(POWER_ODB) --check signoff/chabazite.toml
+
+power-sources-check-bad:
+	mkdir -p build/check_bad
+	cp signoff/chabazite.toml build/check_bad/power.toml
+	openroad -python -exit checks/power_sources.py --odb $(POWER_ODB) --pitch 100 --write build/check_bad/power.toml
+	! openroad -python -exit checks/power_sources.py --odb $(POWER_ODB) --check build/check_bad/power.toml > build/check_bad/power.log 2>&1
+	grep -q "^FAIL  power_sources" build/check_bad/power.log

@@ -62,12 +62,34 @@ def as_toml(points, pitch_um, offset_um):
     return "\n".join(lines) + "\n"
 
 
+def check(path, text):
+    """PASS when the configuration's generated block equals the one that the database gives."""
+    with open(path) as file:
+        config = file.read()
+    found = re.search(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", config, re.S)
+    if not found:
+        print(f"FAIL  power_sources          {path} has no generated block of feed points")
+        return 1
+    want = set(text.splitlines())
+    have = set(found.group(0).splitlines())
+    if want == have:
+        print(f"PASS  power_sources          {path}: {len([line for line in have if 'TopMetal1' in line])} feed points, each where a chip strap crosses a block strap of its net")
+        return 0
+    print(f"FAIL  power_sources          {path}: {len(have - want)} lines not given by the grid, {len(want - have)} lines missing")
+    for line in sorted(have - want)[:5]:
+        print(f"      not from the grid: {line.strip()}")
+    for line in sorted(want - have)[:5]:
+        print(f"      missing: {line.strip()}")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="power feed points for signoff's drop analysis")
     parser.add_argument("--odb", required=True, help="a database with the block's grid")
     parser.add_argument("--pitch", type=float, default=PLACEHOLDER_CHIP_TOPMETAL2_PITCH_UM, help="the chip's TopMetal2 pitch, um")
     parser.add_argument("--offset", type=float, default=PLACEHOLDER_CHIP_TOPMETAL2_OFFSET_UM, help="its first VDD strap above the die's edge, um")
     parser.add_argument("--write", help="a configuration whose generated block to replace, else print")
+    parser.add_argument("--check", help="a configuration whose feed points must be those of the database's grid")
     args = parser.parse_args()
 
     if not os.path.isfile(args.odb):
@@ -78,6 +100,8 @@ def main():
         raise SystemExit(f"ERROR {args.odb} holds no block")
     block = db.getChip().getBlock()
     text = as_toml(feed_points(block, args.pitch, args.offset), args.pitch, args.offset)
+    if args.check:
+        return check(args.check, text)
     if not args.write:
         sys.stdout.write(text)
         return 0

@@ -73,14 +73,6 @@ export TAPCELL_TCL = $(FLOW_CONFIG_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/grid_check.tcl
 
-# placement
-# timing-driven placement pulls each stage's compare logic together around its registers
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY ?= 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/post_global_place.tcl
-export PRE_RESIZE_TCL = $(FLOW_CONFIG_DIR)/fanout_trees.tcl
-
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -88,5 +80,6 @@ export MAX_ROUTING_LAYER = Metal5
 
 # settings of the later stages, each in a file of its own so that a change there reruns
 # only that stage and the ones after it
+include $(FLOW_CONFIG_DIR)/place.mk
 include $(FLOW_CONFIG_DIR)/cts.mk
 include $(FLOW_CONFIG_DIR)/route.mk
