@@ -67,8 +67,10 @@ result sram_offset [expr {abs($offset - $planned) <= $offset_tolerance}] \
 # port registers: those that take an input port's data within a few gates (buffers and
 # the synchronous reset), or drive an output port through its buffers
 set block [ord::get_db_block]
+# a clock gate has a CLK pin but is not a port register
 proc is_register {inst} {
-  return [expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
+  set master [$inst getMaster]
+  return [expr {[$inst findITerm CLK] ne "NULL" && ![$master isBlock] && ![string match *lgcp* [$master getName]]}]
 }
 proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]

@@ -21,12 +21,11 @@ namespace eval floorplan {
   variable row_height 3.78
   variable grid 0.005
 
-  # Channels from the cell area that each one holds during global placement, where each
-  # unit is held to its channel (run grt-10): T 234,000 um2, R 72,000, S 59,000 and the
-  # band 266,000 with the gate list, near 60 % each. The outline is about 44 um lower than
-  # the planned stack and the band's logic measured twice its estimate, so S and R keep
-  # little more than their macro pins need and the band takes the rest.
-  variable channel_T 200.0
+  # Channels from the cell area that each one holds, grown like the rest. The outline is
+  # about 44 um lower than the planned stack, and the band's logic measured twice its
+  # estimate, so S and R keep little more than their macro pins need and the band takes
+  # the rest.
+  variable channel_T 190.0
   variable channel_S 82.0
   variable channel_R 82.0
   variable back_gap 10.0

@@ -127,6 +127,8 @@ estimate_parasitics -placement
 puts [format "post_cts: %d delay buffers, clock arrival %.3f ns at the SRAM pins, %.3f ns at the registers" \
   $added [mean_arrival $macro_pins] [mean_arrival $register_pins]]
 
+source [file join [file dirname [info script]] port_clock_balance.tcl]
+
 repair_timing_helper -setup
 
 # Setup repair strings rebuffer cells along side paths and then gives up on them. Chains of

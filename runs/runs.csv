@@ -13,3 +13,10 @@ place-4,b100317,global placement (make ci),not timed,not timed,not timed,not rou
 grt-7,b100317 + west channel,global routing (stopped),-0.94,-42.0,0.03,43655 after 5 iterations (75 % over macros),none,772043,not counted,west channel of 160 um beside rows 1 to 6; level 3 under level 4
 grt-8,b4d623f,global routing (stopped),-0.85,-27.7,0.03,70199 after 5 iterations (66 % vertical over macros),none,774663,not counted,wider gap in the stream-state rows made rows 1 and 2 worse
 grt-9,working tree,global routing (stopped),-3.70,-347.0,0.03,124134 after 5 iterations (80 % vertical over macros),none,not read,not counted,stream-state SRAMs all facing channel S; worse; floorplan back to grt-7
+grt-10,9eae9be + 7c1f456 flow,timing repair after the tree (stopped),-9.48 at the start of repair,not read,not read,not routed,none,not read,not counted,regions for channels T R S; placement buffers kept out of the channels
+grt-11,9eae9be + 7c1f456 flow,timing repair after the tree (stopped),-6.18 at the start of repair,not read,not read,not routed,none,not read,not counted,regions for channels T R S without placement buffers; band units spread
+grt-12,9eae9be + 7c1f456,global routing (stopped),-2.22,-625,0.03,65404 after 15 iterations; 66586 after 5 (report sums),none,843729,not counted,regions for channels T R S and the band; 1706 hold buffers
+grt-13,9eae9be + 7c1f456 flow,global routing (stopped),-0.79,-53.7,0.03,105355 after 5 iterations (report sum),none,790012 before hold repair,not counted,no regions; channel T 200 um; routing adjustments 0.3; gated clock branches across the rows
+grt-14,9eae9be + 7c1f456 flow,global routing (stopped),-1.98,-857,0.03,73483 after 5 iterations (report sum),none,not read,not counted,regions for channels T and R only; 2722 hold buffers
+grt-15,9eae9be + working tree flow,global routing (stopped),-3.58,-2229,0.03,84569 after 10 iterations; 76631 after 5 (report sums),none,848123,not counted,regions for channels T R S and the band with the gate list free; check-clock passes
+grt-16,9eae9be + working tree flow,global routing (stopped),-0.92,-20.3,0.03,69654 after 10 iterations; 64898 after 5 (report sums),none,803924,not counted,flow of grt-7 on the current RTL with the port clock balance; check-clock passes
