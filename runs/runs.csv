@@ -19,4 +19,5 @@ grt-12,9eae9be + 7c1f456,global routing (stopped),-2.22,-625,0.03,65404 after 15
 grt-13,9eae9be + 7c1f456 flow,global routing (stopped),-0.79,-53.7,0.03,105355 after 5 iterations (report sum),none,790012 before hold repair,not counted,no regions; channel T 200 um; routing adjustments 0.3; gated clock branches across the rows
 grt-14,9eae9be + 7c1f456 flow,global routing (stopped),-1.98,-857,0.03,73483 after 5 iterations (report sum),none,not read,not counted,regions for channels T and R only; 2722 hold buffers
 grt-15,9eae9be + working tree flow,global routing (stopped),-3.58,-2229,0.03,84569 after 10 iterations; 76631 after 5 (report sums),none,848123,not counted,regions for channels T R S and the band with the gate list free; check-clock passes
-grt-16,9eae9be + working tree flow,global routing (stopped),-0.92,-20.3,0.03,69654 after 10 iterations; 64898 after 5 (report sums),none,803924,not counted,flow of grt-7 on the current RTL with the port clock balance; check-clock passes
+grt-16,9eae9be RTL; flow as in 4182e9f,global routing (stopped),-0.92,-20.3,0.03,69654 after 10 iterations; 64898 after 5 (report sums),none,803924,not counted,flow of grt-7 on the current RTL with the port clock balance; check-clock passes
+signoff-1,4182e9f,whole signoff run (no routed database),not timed,not timed,not timed,not routed,not run,not read,38188 synthesized cells,SIGNOFF OPEN: lock design size bench coverage mutants goals pass; every other check waits for the routed database and is listed in signoff/pending

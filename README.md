@@ -29,7 +29,7 @@ Figures are from the run named beside each, and each run record names the commit
 
 ## Status
 
-The design is not signed off. No routed database exists yet, so the layout, timing, power and deck checks of `signoff run` cannot judge it; signoff/pending lists what is open.
+The design is not signed off. A whole `signoff run --record` on commit 4182e9f ended SIGNOFF OPEN: lock, design, size, bench, coverage, mutants and goals pass, and every other check waits for the routed database, which does not exist yet. signoff/pending lists each of them, and runs/signoff.csv holds that run's figures.
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
