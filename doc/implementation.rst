@@ -158,6 +158,8 @@ Rows and the east channel
 
 Rows 1 to 6 start 160 um from the west edge of the core, so that a second vertical channel runs along the west side. Without it the nets near the west end of the rows had no legal way across them nearer than the east channel, and global routing overflowed there (runs grt-2 and grt-3); with it the overflow after five iterations fell by 60 % (run grt-7). What remains lies mostly over rows 1 and 2, because the recovery unit serves all four stream-state SRAMs and two of them face the band. Neither a wider gap between the macros of those rows (run grt-8) nor all four stream-state SRAMs around channel S with the schedule and gate list facing the band (run grt-9) reduced it, so the order of grt-7 stands. The east channel figures below are from before the west channel and shrink by its 160 um beside rows 1 to 6.
 
+Global routing has overflowed in every run so far (runs grt-7 to grt-16). The placer judges wire length as if the macros were not there, so it places the two ends of a net that crosses a row straight above each other, and the router crosses the macros instead of taking a detour of several hundred micrometres to a vertical channel. Regions that held each unit to its channel during global placement kept its registers together, but put every crossing between units straight across the rows and cost 1.0 to 2.7 ns of setup (runs grt-10 to grt-15), so the flow does not use them. Without regions the key registers of the tree levels spread along the line from the pins to channel T, and the gated clock branches start at their gates in the band (run grt-13).
+
 Apart from those changes, macros in a row stand 30 um apart, and the rows were first placed flush with the west core edge. The macros block Metal1 to Metal4, and Metal5 runs east to west, so a signal crosses a macro row only east of it or in the gaps between its macros. The widest row sets the narrowest part of the east channel, so the row of three tree levels stands at the top, where no signal has to cross it. The macro placement stops if any row leaves less than 120 um of east channel.
 
 .. list-table:: Row widths against a core of 2,067.84 um
@@ -297,6 +299,8 @@ Clock trees
 ===========
 
 ``core_clk`` drives about 6,000 flops (estimate), the clock gates and 20 macro clock pins (one on each 1P macro, two on each 2P macro). The kit limits every cell to a fanout of 8, so the register tree has about five buffer levels (750, 94, 12, 2 and 1 buffers from the leaves up), and each clock gate (``sg13g2_slgcp_1``) heads a subtree of its own. The macro clock pins form a separate group that branches from the tree about three stages above the register leaves, which gives the offset of section Macro timing. The insertion delays and the offset reached are taken from the clock tree report into the run records.
+
+The port registers stand next to the clock pin, so the tree clocks many of them earlier than the register mean from which the port budgets are counted (3.99 ns against 4.64 ns in run grt-13). After the tree, each group of early port registers on one leaf net gets a clock buffer in front of its clock pins, eight pins a buffer, until every port register is less than 0.15 ns ahead of the mean. The header's port registers sit behind a clock gate, whose branch is one gate longer than the free tree, and the gate's clock pin moves up the tree by one buffer at a time while they are more than 0.2 ns late. The target is 0.25 ns either side of the mean, and run grt-16 reached 3.633 to 3.953 ns against a mean of 3.774 ns.
 
 ``ring_clk`` has a tree of its own for the ring node, the crossing's ring side and the synchronizers, at the west end of the band. It is not balanced against ``core_clk``, because the two clocks are asynchronous. In the shift mode both clocks run at 20 ns through the same trees.
 
