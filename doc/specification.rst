@@ -390,7 +390,7 @@ SRAM clock branch
 
 The SRAM clock pins are taken off the ``core_clk`` net before the clock tree is built, so that the tree balances registers only. They are then driven by a branch of their own, one buffer near the macro stack and one for each macro row. This branch is shorter than the register tree, so the macros are clocked earlier than the registers, by about 0.5 ns as planned.
 
-Both sides of the macros need the offset. At the slow corner the macro address needs 0.85 ns of hold at the sharpest clock and up to 1.0 ns at the largest clock slew, of which the launching register's clock to Q covers about 0.3 ns. With balanced clocks every address bit would need 0.6 to 0.7 ns of delay cells inside the one-cycle compare-to-address path of the tree levels. The read path from the macro's clock to the register at its pins takes 5.26 to 5.43 ns of the 6.72 ns cycle in the macro's clock to output alone, which leaves about 0.5 ns after setup, uncertainty and derate, and the offset adds to that slack. The paths into the macros pay for the offset, because their capturing clock arrives early, so it is held near 0.5 ns and the enables are driven by registers placed at the macro. The budgets are derived in Chabazite-CLS floorplan, clocking and power, section Macro timing. The offset reached at each clock tree run is measured from the clock arrivals at the SRAM and register pins and recorded in that run's record. The offset is specified as 0.5 ns with a tolerance of 0.2 ns. Buffers are added at the branch's root until the SRAM pins lead the register mean by no more than 0.6 ns, and the trees of runs grt-7 to grt-16 gave 0.38 to 0.47 ns (0.445 ns in run grt-16).
+Both sides of the macros need the offset. At the slow corner the macro address needs 0.85 ns of hold at the sharpest clock and up to 1.0 ns at the largest clock slew, of which the launching register's clock to Q covers about 0.3 ns. With balanced clocks every address bit would need 0.6 to 0.7 ns of delay cells inside the one-cycle compare-to-address path of the tree levels. The read path from the macro's clock to the register at its pins takes 5.26 to 5.43 ns of the 6.72 ns cycle in the macro's clock to output alone, which leaves about 0.5 ns after setup, uncertainty and derate, and the offset adds to that slack. The paths into the macros pay for the offset, because their capturing clock arrives early, so it is held near 0.5 ns and the enables are driven by registers placed at the macro. The budgets are derived in Chabazite-CLS floorplan, clocking and power, section Macro timing. The offset reached at each clock tree run is measured from the clock arrivals at the SRAM and register pins and recorded in that run's record. The offset is specified as 0.5 ns with a tolerance of 0.2 ns. Buffers are added at the branch's root until the SRAM pins lead the register mean by no more than 0.6 ns, and the trees of runs grt-7 to grt-16 gave 0.31 to 0.47 ns (0.445 ns in run grt-16).
 
 Final revision
 ==============
