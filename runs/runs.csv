@@ -21,3 +21,5 @@ grt-14,9eae9be + 7c1f456 flow,global routing (stopped),-1.98,-857,0.03,73483 aft
 grt-15,9eae9be + working tree flow,global routing (stopped),-3.58,-2229,0.03,84569 after 10 iterations; 76631 after 5 (report sums),none,848123,not counted,regions for channels T R S and the band with the gate list free; check-clock passes
 grt-16,9eae9be RTL; flow as in 4182e9f,global routing (stopped),-0.92,-20.3,0.03,69654 after 10 iterations; 64898 after 5 (report sums),none,803924,not counted,flow of grt-7 on the current RTL with the port clock balance; check-clock passes
 signoff-1,4182e9f,whole signoff run (no routed database),not timed,not timed,not timed,not routed,not run,not read,38188 synthesized cells,SIGNOFF OPEN: lock design size bench coverage mutants goals pass; every other check waits for the routed database and is listed in signoff/pending
+grt-17,9eae9be RTL; flow of grt-16 with a register step outside the repository,detailed placement (failed),not timed,not timed,not timed,not routed,none,not read,not counted,registers of channels T and R moved into them after global placement; 2365 of 3591 were outside; DPL-0036 with 99 cells
+grt-18,9eae9be RTL; flow of grt-16 with a register step outside the repository,clock tree (failed in its detailed placement),not timed,not timed,not timed,not routed,none,not read,not counted,as grt-17 with the key hop registers packed at the east ends of channels T and R; DPL-0036 with 56 cells

@@ -1,0 +1,14 @@
+grt-17 and grt-18: registers moved into their channels after global placement, failed in legalization
+======================================================================================================
+
+Both runs are from the RTL of commit 9eae9be and the flow of run grt-16, with a step after global placement that was tried outside the repository. It moved every register of the tree, the levels, the leaf stage and the rule stage that global placement had left outside its channel into it, at the same x and spread over the channel's height, held them in place, and placed the rest of the logic again incrementally around them. grt-18 also packed the key's two hop registers (the tree top's key register, loaded from the port register at edge 1, and the rule stage's key register) at the east ends of channels T and R, beside the east channel, so that the bounding box of every net from the band to channel T and from channel T to channel R would take in the east channel, where global routing can cross the rows.
+
+The step showed how far the unconstrained placement spreads these units::
+
+    register_snap: 2365 of 3591 registers of channels T and R moved into their channel
+    register_snap: 256 hop registers packed at the east end of channel_T in 6 columns
+    register_snap: 256 hop registers packed at the east end of channel_R in 16 columns
+
+Both runs then failed in legalization, grt-17 in the detailed placement after global placement (99 cells not placed, DPL-0036) and grt-18 in the detailed placement inside clock tree synthesis (56 cells, mostly the tree top's and the levels' key registers and clock buffers, DPL-0036). The held registers stood too densely at some places of channel T for the legalizer's reach. Neither run reached global routing, and the step is not in the flow.
+
+What the runs leave for the next attempt: spread the moved registers along x as well, or let them move in the incremental placement with a region that holds only registers; and judge the hop packing at global routing.
