@@ -23,3 +23,5 @@ grt-16,9eae9be RTL; flow as in 4182e9f,global routing (stopped),-0.92,-20.3,0.03
 signoff-1,4182e9f,whole signoff run (no routed database),not timed,not timed,not timed,not routed,not run,not read,38188 synthesized cells,SIGNOFF OPEN: lock design size bench coverage mutants goals pass; every other check waits for the routed database and is listed in signoff/pending
 grt-17,9eae9be RTL; flow of grt-16 with a register step outside the repository,detailed placement (failed),not timed,not timed,not timed,not routed,none,not read,not counted,registers of channels T and R moved into them after global placement; 2365 of 3591 were outside; DPL-0036 with 99 cells
 grt-18,9eae9be RTL; flow of grt-16 with a register step outside the repository,clock tree (failed in its detailed placement),not timed,not timed,not timed,not routed,none,not read,not counted,as grt-17 with the key hop registers packed at the east ends of channels T and R; DPL-0036 with 56 cells
+grt-19,9eae9be RTL; flow of grt-16 with a register step outside the repository,global placement (failed),not timed,not timed,not timed,not routed,none,not read,not counted,as grt-17 with the logic unplaced before incremental placement; GPL-0305 divergence
+grt-20,9eae9be RTL; flow of grt-16 with a register step outside the repository,clock tree (failed in its detailed placement),not timed,not timed,not timed,not routed,none,not read,not counted,as grt-18 with the logic unplaced before incremental placement; 24 clock buffers not placed (DPL-0036)

@@ -40,7 +40,7 @@ Closed:
 - signoff's power feed points are checked against the block's grid (`make power-sources-check`, with its failing case).
 
 Open:
-- Global routing overflows in every run. Signals can cross a macro row only east or west of it or between its macros, and the global router crosses the macros instead of taking a detour of several hundred micrometres. Holding units to their channels during placement kept their registers together but put every crossing between units straight across the rows and cost 1 to 2.7 ns of setup (runs grt-10 to grt-15); without regions the key registers spread along the line from the pins to channel T and the gated clock branches start in the band (run grt-13). The overflow varied from 35,929 to 105,355 over these runs. Moving the registers of channels T and R into them after global placement found 2,365 of 3,591 outside, and both such runs failed in legalization (runs grt-17 and grt-18). Detailed routing, GDS and the whole sign-off wait for a routable placement. The next step is to place the crossings themselves: the key's hop registers and the clock gates at the mouths of the vertical channels, next to their sinks.
+- Global routing overflows in every run. Signals can cross a macro row only east or west of it or between its macros, and the global router crosses the macros instead of taking a detour of several hundred micrometres. Holding units to their channels during placement kept their registers together but put every crossing between units straight across the rows and cost 1 to 2.7 ns of setup (runs grt-10 to grt-15); without regions the key registers spread along the line from the pins to channel T and the gated clock branches start in the band (run grt-13). The overflow varied from 35,929 to 105,355 over these runs. Moving the registers of channels T and R into them after global placement found 2,365 of 3,591 outside, and all four such runs failed in placement or legalization before global routing (runs grt-17 to grt-20). Detailed routing, GDS and the whole sign-off wait for a routable placement. The next step is to place the crossings themselves: the key's hop registers and the clock gates at the mouths of the vertical channels, next to their sinks.
 - Setup misses by 0.9 ns after the tree (run grt-16). A tree-level change that drives the SRAM enable from a register and passes both children to the next level was tried outside the repository and removed the level paths in one run, but moved the worst path to the leaf table's address and left a new mutant survivor, so it is not in.
 - The outline gives the final revision 51.2 % by estimate, 0.8 points under its 52 % (runs/outline.rst); it is kept while routing is open.
 - RTL freeze is not declared, because the routed runs may still call for RTL changes.
