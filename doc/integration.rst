@@ -2,7 +2,7 @@
 Chabazite-CLS integration notes
 ==================================
 
-Chabazite-CLS is delivered as one hard block, ``chabazite``, of about 2,130 x 1,520 um with its long edge south. It is placed with its south edge against the switch core, whose header, time and verdict interfaces meet its pins there in the core's own order. The register ring and the test ports enter from the west. Inside, the block uses Metal1 to Metal5 for signals and TopMetal1 for its supply, and TopMetal2 over it is the chip's. The base and the final revision share one outline and one pin placement, so the chip floorplan does not change between them. Behaviour at the ports is given in the Chabazite-CLS interface, and the floorplan, clock and grid derivations in Chabazite-CLS floorplan, clocking and power.
+Chabazite-CLS is delivered as one hard block, ``chabazite``, of 2,070.4 x 1,479.4 um with its long edge south. It is placed with its south edge against the switch core, whose header, time and verdict interfaces meet its pins there in the core's own order. The register ring and the test ports enter from the west. Inside, the block uses Metal1 to Metal5 for signals and TopMetal1 for its supply, and TopMetal2 over it is the chip's. The base and the final revision share one outline and one pin placement, so the chip floorplan does not change between them. Behaviour at the ports is given in the Chabazite-CLS interface, and the floorplan, clock and grid derivations in Chabazite-CLS floorplan, clocking and power.
 
 Views
 =====
@@ -43,7 +43,7 @@ The fast corner pairs the standard cells at -40 C with the SRAMs at -55 C, becau
 Pins
 ====
 
-The pin order file, flow/pin_order.cfg, is the source of truth for the order and the edge of every signal pin. The floorplan stage places the pins from it, and the LEF abstract gives the positions that result. The south edge carries, west to east, ``core_clk``, ``core_rst_n``, ``hdr_valid``, ``hdr_ready``, ``hdr_data``, ``ptp_time``, ``verdict_valid`` and ``verdict_data``, 389 pins in the order of the switch core's interface definition. The west edge carries 56 pins, the ring ports beside the south band and the test ports beside channel T. Pins on the south edge are on Metal2 and pins on the west edge on Metal3. The final revision is built from the same file, and its sign-off holds its pins, pin order and outline to the base.
+The pin order file, flow/pin_order.cfg, is the source of truth for the order and the edge of every signal pin. The floorplan stage places the pins from it, and the LEF abstract gives the positions that result. The south edge carries, west to east, ``core_clk``, ``core_rst_n``, ``hdr_valid``, ``hdr_ready``, ``hdr_data``, ``ptp_time``, ``verdict_valid`` and ``verdict_data``, 389 pins in the order of the switch core's interface definition. They occupy the east part of the edge, from 1,607 um to 2,063 um, 1.17 um apart. The west edge carries 56 pins, the ring ports beside the south band and the test ports beside channel T. Pins on the south edge are on Metal2 and pins on the west edge on Metal3. The final revision is built from the same file, and its sign-off holds its pins, pin order and outline to the base.
 
 Supply
 ======

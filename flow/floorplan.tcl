@@ -221,6 +221,25 @@ namespace eval floorplan {
     return [expr {$row == [lindex $rows 0] ? 0.0 : [snap $west_channel $site_width ceil]}]
   }
 
+  # distance of a row's east end from the core's west edge, macros placed as macro_place.tcl does
+  proc row_east {row} {
+    variable rows
+    variable macro_spacing
+    variable site_width
+    set x [row_west $row]
+    foreach {name orient roles below} $rows {
+      if {$name != $row} {
+        continue
+      }
+      foreach role $roles {
+        set east [expr {$x + [lindex [lef_size [master_of $role]] 0]}]
+        set x [snap [expr {$east + $macro_spacing}] $site_width ceil]
+      }
+      return $east
+    }
+    error "unknown row $row"
+  }
+
   # the channel or band whose middle is nearest to y
   proc channel_at {y} {
     variable channels

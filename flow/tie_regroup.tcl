@@ -5,7 +5,14 @@
 set block [ord::get_db_block]
 set tie_loads 8
 
+# A macro's tied pins spread over its whole width, so the pin counts, not the instance: by
+# the macro's centre, groups of eight pins each ran a tie net up to 200 um along the pin
+# edge, where the channel is most crowded (run grt-23).
 proc load_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list [expr {round($x)}] [expr {round($y)}]]
+  }
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
