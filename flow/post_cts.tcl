@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # SRAM clock branch
 # One buffer near the macro stack's centre takes core_clk from the port, and one buffer a
 # macro row drives that row's clock pins. The branch has two stages against the register
