@@ -122,6 +122,16 @@ check-place-bad:
 # case plans an offset of 2 ns, which the tree does not give
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
+# global routing of the tree's database without layer adjustment, to judge a placement
+PROBE_ODB ?= $(RESULTS)/4_cts.odb
+PROBE_ITERATIONS ?= 5
+.PHONY: grt-probe
+grt-probe:
+	mkdir -p $(WORK)/probe
+	PROBE_ODB=$(abspath $(PROBE_ODB)) PROBE_OUT=$(abspath $(WORK))/probe/probe PROBE_ITERATIONS=$(PROBE_ITERATIONS) \
+	  openroad -exit flow/global_route_probe.tcl 2>&1 | tee $(WORK)/probe/probe.log
+	grep -A9 "Final congestion report" $(WORK)/probe/probe.log | tail -1
+
 .PHONY: check-clock check-clock-bad
 check-clock:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/clock_targets.tcl RUN_LOG_NAME_STEM=9_check_clock CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SPEF=$(CLOCK_SPEF)

@@ -3,7 +3,7 @@
 # narrow channels that is often the band or another channel, so the leaf net crossed a macro
 # row to reach its eight registers. Each leaf buffer is put at the centre of its sinks
 # before the tree is legalized; the net above it then crosses the row once for all its
-# leaves (run grt-25).
+# leaves (runs grt-25 and grt-26).
 set block [ord::get_db_block]
 set moved 0
 foreach net [$block getNets] {

@@ -2,13 +2,13 @@
 
 Chabazite-CLS is the time-aware stream classifier of an industrial TSN firewall. It takes one parsed frame header every five cycles of a 148.8 MHz clock, walks four decision trees over the header key, prefix-matches up to four candidate rules per tree, applies the first matching rule's time-of-week window, stream gate and frame size limit, runs 802.1CB vector sequence recovery for the rule's stream, and returns a 48-bit verdict 23 cycles after the header was accepted. Software programs it over the chip's register ring. The block is hardened flat on IHP SG13G2 with 16 SRAM macros, in a base and a final revision that share one outline and one pin placement.
 
-![Placed block after the clock tree, run grt-16](runs/grt-16.png)
+![Placed block after the clock tree, run grt-21](runs/grt-21.png)
 
-The picture is the placed and clock-tree database of run grt-16, whose flow the repository builds: the three tree levels at the top, then level 3, level 2 and the leaf table, the rule banks, the schedule and gate list, and the stream-state SRAMs above the port band, with vertical channels west and east of the lower rows.
+The picture is the placed and clock-tree database of run grt-21, the first with the south pins in the east window: the three tree levels at the top, then level 3, level 2 and the leaf table, the rule banks, the schedule and gate list, and the stream-state SRAMs above the port band, with vertical channels west and east of the lower rows.
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-16. The run records are in runs/, with the table of all runs in runs/runs.csv.
+Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-26 (commit 3538fd1). The run records are in runs/, with the table of all runs in runs/runs.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -18,13 +18,13 @@ Figures are from the run named beside each, and each run record names the commit
 | Testbench | every run passes | 11 of 11 on the RTL, and on the synthesized netlist from three random starts and from all ones | bench-rtl-3; gatesim on the RTL of commit 9eae9be |
 | Mutants | signoff's bars | 30 of 30 caught, 19 of 20 in control logic | testbench of commit 3478e85 (bench-rtl-3 had 2 survivors) |
 | Coverage, lines and branches | 90 % | 99.6 % and 99.1 % | testbench of commit 3478e85 |
-| Core clock, slow corner with OCV | 6.72 ns | setup WNS -0.92 ns, TNS -20.3 ns after the tree, placement parasitics, flow constraints | grt-16 |
-| Hold, after the flow's repair | 0 ns | +0.03 ns with 1,411 hold buffers (flow's own figure, both corners loaded) | grt-16 |
-| Global routing overflow | none | 64,898 after 5 iterations, summed over the congestion report; 35,929 to 105,355 over runs grt-7 to grt-16 | grt-16 |
+| Core clock, slow corner with OCV | 6.72 ns | setup WNS -0.83 ns, TNS -18.5 ns after the tree, placement parasitics, flow constraints | grt-26 |
+| Hold, after the flow's repair | 0 ns | +0.03 ns with 1,295 hold buffers (flow's own figure, both corners loaded) | grt-26 |
+| Global routing overflow | none | 12,805 after 5 iterations, total of the router's final table (make grt-probe); earlier sums of the congestion report were cut at 20,000 edges | grt-26 |
 | Utilization, cells over core less macros | about 48 % base, 52 % final | 47.3 % base after the tree and hold repair; 51.2 % final (estimate) | grt-16, outline |
 | Aspect ratio | near 1.4:1, long edge south | 1.40:1 (check-place) | place-4 |
-| SRAM clock offset | about 0.5 ns | 0.445 ns (check-clock) | grt-16 |
-| Port register clock arrival | within 0.25 ns of the mean | 3.633 to 3.953 ns against 3.774 ns (check-clock passes) | grt-16 |
+| SRAM clock offset | about 0.5 ns | 0.417 ns (check-clock) | grt-26 |
+| Port register clock arrival | within 0.25 ns of the mean | 3.316 to 3.510 ns against 3.458 ns (check-clock passes) | grt-26 |
 | Static IR drop | 3 % per rail | not yet analysed | |
 
 ## Status
@@ -40,8 +40,8 @@ Closed:
 - signoff's power feed points are checked against the block's grid (`make power-sources-check`, with its failing case).
 
 Open:
-- Global routing overflows in every run. Signals can cross a macro row only east or west of it or between its macros, and the global router crosses the macros instead of taking a detour of several hundred micrometres. Holding units to their channels during placement kept their registers together but put every crossing between units straight across the rows and cost 1 to 2.7 ns of setup (runs grt-10 to grt-15); without regions the key registers spread along the line from the pins to channel T and the gated clock branches start in the band (run grt-13). The overflow varied from 35,929 to 105,355 over these runs. Moving the registers of channels T and R into them after global placement found 2,365 of 3,591 outside, and all four such runs failed in placement or legalization before global routing (runs grt-17 to grt-20). Detailed routing, GDS and the whole sign-off wait for a routable placement. The next step is to place the crossings themselves: the key's hop registers and the clock gates at the mouths of the vertical channels, next to their sinks.
-- Setup misses by 0.9 ns after the tree (run grt-16). A tree-level change that drives the SRAM enable from a register and passes both children to the next level was tried outside the repository and removed the level paths in one run, but moved the worst path to the leaf table's address and left a new mutant survivor, so it is not in.
+- Global routing overflows in every run: 12,805 after five iterations in run grt-26, two thirds of it vertical over the macro rows. Signals can cross a macro row only beside it or between its macros, and the router crosses the macros instead of taking a detour of several hundred micrometres. Three changes in runs grt-21 to grt-26 brought the overflow of the same measure down from 17,729 (run grt-16): the south pins stand in the east window under the street beside the rows, the global-routing layer adjustment is 0.05 instead of 0.65 on Metal2 and 0.5 on Metal3 (with those, grt-16's placement had 163,488), and ties and leaf clock buffers are placed by the pins they drive. Buffering every crossing net through a street, and holding the tree's and the rule stage's registers to their channels, made it worse (runs grt-21, grt-22). The rule stage's matchers still stand in channel T, so the banks' words cross two rows, and the configuration port's buses run along the channels from the west street. Detailed routing, GDS and the whole sign-off wait for a routable placement.
+- Setup misses by 0.83 ns after the tree (run grt-26). A tree-level change that drives the SRAM enable from a register and passes both children to the next level was tried outside the repository and removed the level paths in one run, but moved the worst path to the leaf table's address and left a new mutant survivor, so it is not in.
 - The outline gives the final revision 51.2 % by estimate, 0.8 points under its 52 % (runs/outline.rst); it is kept while routing is open.
 - RTL freeze is not declared, because the routed runs may still call for RTL changes.
 - The final revision (meters) is specified with its test plan but not built.
@@ -57,6 +57,7 @@ Tools needed beyond the checkout: the sign-off command `signoff` (the project's 
 | `make model` | the Murphi models of sequence recovery, with their rejected variants (outside CI) |
 | `make xprop`, `make xprop-bad` | four-state simulation (Icarus): no control output unknown once the resets have acted, and the same check failing on a slot counter without reset |
 | `make scan-shift`, `make scan-shift-bad` | a pattern through every scan chain of the flow's netlist, and the check failing on a netlist with one chain cut and one scan enable lost |
+| `make grt-probe` | global routing of the tree's database (PROBE_ODB) with no layer adjustment, five iterations, printing the router's total overflow |
 | `make check-place`, `make check-place-bad` | floorplan and scan targets on a placed database, and the check refusing a configuration that routes above Metal5 |
 | `make check-clock`, `make check-clock-bad` | SRAM clock offset and port register arrivals after the tree, and the check failing against a planned offset of 2 ns |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage; a stage runs again only when the content of its inputs changes |
