@@ -133,10 +133,15 @@ post_cts.tcl now puts each leaf buffer at the centre of its sinks before legaliz
 
 Run grt-25 also went through the flow's own global routing. After 30 iterations with overflow the router took the non-default rule off a clock net and started its 30 iterations again, net by net, and the run was stopped.
 
+The rule stage held to channel R (grt-27)
+----------------------------------------
+
+In grt-25 the rule stage's registers stood in channel T (its key register at a height of 1,280 um, the prefix registers of banks 0 and 1 at 1,200 um), so the banks' words crossed rows 5 and 6 to reach the matchers. Run grt-27 held the stage's 811 registers and clock gates to channel R during global placement, on the flow of grt-26; with one region the timing-driven placer ran through. The nets across rows 5 and 6 rose from 482 to 1,064, because the key and the logic between the key and the matchers now crossed instead, the probe gave 23,406 against 12,805, and setup fell to -1.69 ns (TNS -147.8 ns). The region is not in the flow.
+
 What remains
 ------------
 
-Overflow is still 12,805 after five iterations, two thirds of it vertical over the macro rows. The rule stage's registers stood in channel T in grt-25 (its key register at a height of 1,280 um, the prefix registers of banks 0 and 1 at 1,200 um), so the banks' words cross rows 5 and 6 to reach the matchers. The configuration port stands in the west street at the height of channel S, and its maintenance and acknowledge buses run from there along the channels. Detailed routing was not started.
+Overflow is still 12,805 after five iterations, two thirds of it vertical over the macro rows. The rule stage's matchers stand in channel T, so the banks' words cross rows 5 and 6, and holding the stage to channel R only moved the crossing to the key (grt-27). The configuration port stands in the west street at the height of channel S, and its maintenance and acknowledge buses run from there along the channels. Detailed routing was not started.
 
 .. image:: grt-21.png
    :width: 420
