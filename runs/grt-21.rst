@@ -1,7 +1,7 @@
 grt-21 to grt-27: global routing measured again, pins in the east window, ties and clock leaves by location
 ============================================================================================================
 
-All runs are from the RTL of commit 9eae9be (unchanged since) with the flow of commit be0f610 and the changes named below. Each was taken through the clock tree and judged by a global routing probe (make grt-probe, flow/global_route_probe.tcl): five overflow iterations, no layer adjustment, the tree's non-default rules taken off. The probe reads the total overflow of the router's final congestion table.
+All runs are from the RTL of commit 9eae9be (unchanged since) with the flow of commit be0f610 and the changes named below. Each was taken through the clock tree and judged by a global routing probe (make grt-probe, flow/global_route_probe.tcl): five overflow iterations, no layer adjustment, the tree's non-default rules taken off. The probe reads the total overflow of the router's final congestion table. The runs before grt-26 were probed with the same commands before they became a make target, and on grt-26's tree both give 12,805. The counts of nets with pins on both sides of a row pair come from a script outside the repository that reads the database.
 
 How earlier runs were judged
 ----------------------------
