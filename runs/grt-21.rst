@@ -72,7 +72,7 @@ Adjustment 0.05 and the placer's routability mode (grt-23, grt-24)
      - grt-23 (0.05)
      - grt-24 (0.05, routability mode off)
    * - global placement time
-     - 21:12
+     - 5:04
      - 5:20
      - 4:36
    * - cell inflation by the routability mode
@@ -92,7 +92,7 @@ Adjustment 0.05 and the placer's routability mode (grt-23, grt-24)
      - 16,159
      - 18,649
 
-The lower adjustment gave better timing and a four times faster placement, but the placer, which now saw less congestion, spread the cells less and the overflow rose. Routability mode stays on.
+The lower adjustment gave better timing, but the placer, which now saw less congestion, spread the cells less and the overflow rose. Routability mode stays on.
 
 Ties and clock leaves by location (grt-25, grt-26)
 --------------------------------------------------

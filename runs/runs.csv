@@ -27,7 +27,7 @@ grt-19,9eae9be RTL; flow of grt-16 with a register step outside the repository,g
 grt-20,9eae9be RTL; flow of grt-16 with a register step outside the repository,clock tree (failed in its detailed placement),not timed,not timed,not timed,not routed,none,not read,not counted,as grt-18 with the logic unplaced before incremental placement; 24 clock buffers not placed (DPL-0036)
 grt-21,9eae9be RTL; flow of be0f610 with the south pins in the east window,clock tree (global routing probe),-0.84,-13.6,0.03,11456 after 5 iterations; 9005 after 40 (probe totals),none,783200,not counted,nets across the row pairs 373/365/457 against 471/502/574 in grt-16; street buffers on its tree made it worse
 grt-22,9eae9be RTL; grt-21 with registers held to channels T and R,clock tree (global routing probe),-4.49,-1807,0.03,140269 after 5 iterations (probe total),none,not read,not counted,timing-driven placement stopped with RSZ-2008; run without it; nets across the row pairs 737/1882/1311; dropped
-grt-23,9eae9be RTL; grt-21 with layer adjustment 0.05,clock tree (global routing probe),-0.68,-11.3,0.03,16159 after 5 iterations (probe total),none,777254,not counted,placement 5 min instead of 21; ties grouped by pin on its tree 14265
+grt-23,9eae9be RTL; grt-21 with layer adjustment 0.05,clock tree (global routing probe),-0.68,-11.3,0.03,16159 after 5 iterations (probe total),none,777254,not counted,ties grouped by pin on its tree 14265
 grt-24,9eae9be RTL; grt-23 with the placer's routability mode off,clock tree (global routing probe),-0.54,-2.0,0.03,18649 after 5 iterations (probe total),none,770639,not counted,routability mode stays on
 grt-25,9eae9be RTL; flow of 7ad2a51,global routing (stopped in the router's non-default-rule loop),-0.82,-13.3,0.03,14283 after 5 iterations (probe total),none,776889,not counted,ties grouped by pin in the flow
 grt-26,9eae9be RTL; flow of 3538fd1,clock tree (global routing probe),-0.83,-18.5,0.03,12805 after 5 iterations (probe total),none,776889,not counted,leaf clock buffers at the centre of their sinks; check-clock passes
