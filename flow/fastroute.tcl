@@ -1,6 +1,10 @@
-# Global routing keeps nearly every track. Signals can cross the macro rows only in the
-# streets beside them, and there the stock adjustments of 0.65 on Metal2 and 0.5 on Metal3
-# left too little: 163,488 units of overflow on the placement of run grt-16 against 17,729
-# with no adjustment (five iterations each).
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+# The placer plans against derated tracks and global routing uses them all.
+# The floorplan stage's adjustments stay in the database, and the placer's routability
+# mode reads them: with these it spread the cells more (overflow 9,533 against 12,805 on
+# the trees of runs grt-21 and grt-26, ties and clock leaves alike; 9,388 in run grt-28). Global routing sets
+# its own in global_route_layers.tcl.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
