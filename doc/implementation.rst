@@ -158,7 +158,7 @@ Rows and the east channel
 
 Rows 1 to 6 start 160 um from the west edge of the core, so that a second vertical channel runs along the west side. Without it the nets near the west end of the rows had no legal way across them nearer than the east channel, and global routing overflowed there (runs grt-2 and grt-3); with it the overflow after five iterations fell by 60 % (run grt-7). What remains lies mostly over rows 1 and 2, because the recovery unit serves all four stream-state SRAMs and two of them face the band. Neither a wider gap between the macros of those rows (run grt-8) nor all four stream-state SRAMs around channel S with the schedule and gate list facing the band (run grt-9) reduced it, so the order of grt-7 stands. The east channel figures below are from before the west channel and shrink by its 160 um beside rows 1 to 6.
 
-Global routing has overflowed in every run so far (runs grt-7 to grt-26). The placer judges wire length as if the macros were not there, so it places the two ends of a net that crosses a row straight above each other, and the router crosses the macros instead of taking a detour of several hundred micrometres to a vertical channel. Runs are judged by the global routing probe (make grt-probe), which routes the tree's database for five iterations without layer adjustment and reads the router's total overflow. The south pins in the east window, a layer adjustment of 0.05 and ties and leaf clock buffers placed by the pins they drive brought it from 17,729 (run grt-16) to 12,805 (run grt-26). Regions that held each unit to its channel during global placement put every crossing between units straight across the rows and cost 1.0 to 2.7 ns of setup (runs grt-10 to grt-15), and regions for the registers alone spread the logic between them across the rows (run grt-22), so the flow does not use them. Buffering each crossing net through the nearest street lengthened the wire by more than the streets relieved (run grt-21).
+Global routing has overflowed in every run so far (runs grt-7 to grt-28). The placer judges wire length as if the macros were not there, so it places the two ends of a net that crosses a row straight above each other, and the router crosses the macros instead of taking a detour of several hundred micrometres to a vertical channel. Runs are judged by the global routing probe (make grt-probe), which routes the tree's database for five iterations without layer adjustment and reads the router's total overflow. The south pins in the east window, a layer adjustment of 0.05 for global routing (the placer keeps 0.65 on Metal2 and 0.5 on Metal3, which makes it spread the cells more), and ties and leaf clock buffers placed by the pins they drive brought it from 17,729 (run grt-16) to 9,388 (run grt-28). Regions that held each unit to its channel during global placement put every crossing between units straight across the rows and cost 1.0 to 2.7 ns of setup (runs grt-10 to grt-15), and regions for the registers alone spread the logic between them across the rows (run grt-22), so the flow does not use them. Buffering each crossing net through the nearest street lengthened the wire by more than the streets relieved (run grt-21).
 
 Apart from those changes, macros in a row stand 30 um apart, and the rows were first placed flush with the west core edge. The macros block Metal1 to Metal4, and Metal5 runs east to west, so a signal crosses a macro row only east of it or in the gaps between its macros. The widest row sets the narrowest part of the east channel, so the row of three tree levels stands at the top, where no signal has to cross it. The macro placement stops if any row leaves less than 120 um of east channel.
 

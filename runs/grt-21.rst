@@ -1,4 +1,4 @@
-grt-21 to grt-27: global routing measured again, pins in the east window, ties and clock leaves by location
+grt-21 to grt-28: global routing measured again, pins in the east window, ties and clock leaves by location
 ============================================================================================================
 
 All runs are from the RTL of commit 9eae9be (unchanged since) with the flow of commit be0f610 and the changes named below. Each was taken through the clock tree and judged by a global routing probe (make grt-probe, flow/global_route_probe.tcl): five overflow iterations, no layer adjustment, the tree's non-default rules taken off. The probe reads the total overflow of the router's final congestion table. The runs before grt-26 were probed with the same commands before they became a make target, and on grt-26's tree both give 12,805. The counts of nets with pins on both sides of a row pair come from a script outside the repository that reads the database.
@@ -138,10 +138,39 @@ The rule stage held to channel R (grt-27)
 
 In grt-25 the rule stage's registers stood in channel T (its key register at a height of 1,280 um, the prefix registers of banks 0 and 1 at 1,200 um), so the banks' words crossed rows 5 and 6 to reach the matchers. Run grt-27 held the stage's 811 registers and clock gates to channel R during global placement, on the flow of grt-26; with one region the timing-driven placer ran through. The nets across rows 5 and 6 rose from 482 to 1,064, because the key and the logic between the key and the matchers now crossed instead, the probe gave 23,406 against 12,805, and setup fell to -1.69 ns (TNS -147.8 ns). The region is not in the flow.
 
+The placer's adjustment and the router's (grt-28)
+-------------------------------------------------
+
+The probe on grt-21's tree, with ties and leaf clock buffers moved as in grt-26 by the same scripts, gave 9,533 against grt-26's 12,805: the placer that saw 0.65 and 0.5 had spread the cells more. Run grt-28 therefore sets those adjustments again at the floorplan stage, for the placer, and global routing sets 0.05 in its own hook (flow/global_route_layers.tcl, commit 250be7c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grt-26
+     - grt-28
+   * - cell inflation by the routability mode
+     - +16 %
+     - +30 %
+   * - setup WNS / TNS after the tree (ns)
+     - -0.83 / -18.5
+     - -1.01 / -58.0
+   * - hold buffers
+     - 1,295
+     - 1,652
+   * - probe overflow after 5 iterations
+     - 12,805
+     - 9,388
+   * - make check-clock
+     - passes (offset 0.417 ns)
+     - passes (offset 0.410 ns, port registers 3.708 to 3.994 ns against 3.844 ns)
+
+Routing is the blocker, so the flow takes grt-28's settings and its 0.18 ns of setup. With 40 iterations the probe on grt-26's tree went from 12,805 to 7,333; grt-28's was not run that long.
+
 What remains
 ------------
 
-Overflow is still 12,805 after five iterations, two thirds of it vertical over the macro rows. The rule stage's matchers stand in channel T, so the banks' words cross rows 5 and 6, and holding the stage to channel R only moved the crossing to the key (grt-27). The configuration port stands in the west street at the height of channel S, and its maintenance and acknowledge buses run from there along the channels. Detailed routing was not started.
+Overflow is still 9,388 after five iterations (grt-28), most of it vertical over the macro rows. The rule stage's matchers stand in channel T, so the banks' words cross rows 5 and 6, and holding the stage to channel R only moved the crossing to the key (grt-27). The configuration port stands in the west street at the height of channel S, and its maintenance and acknowledge buses run from there along the channels. Detailed routing was not started.
 
 .. image:: grt-21.png
    :width: 420

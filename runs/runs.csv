@@ -32,3 +32,4 @@ grt-24,9eae9be RTL; grt-23 with the placer's routability mode off,clock tree (gl
 grt-25,9eae9be RTL; flow of 7ad2a51,global routing (stopped in the router's non-default-rule loop),-0.82,-13.3,0.03,14283 after 5 iterations (probe total),none,776889,not counted,ties grouped by pin in the flow
 grt-26,9eae9be RTL; flow of 3538fd1,clock tree (global routing probe),-0.83,-18.5,0.03,12805 after 5 iterations (probe total),none,776889,not counted,leaf clock buffers at the centre of their sinks; check-clock passes
 grt-27,9eae9be RTL; flow of 3538fd1 with the rule stage's registers held to channel R,clock tree (global routing probe),-1.69,-147.8,0.03,23406 after 5 iterations (probe total),none,not read,not counted,nets across rows 5 and 6 rose from 482 to 1064; dropped
+grt-28,9eae9be RTL; flow of 250be7c,clock tree (global routing probe),-1.01,-58.0,0.03,9388 after 5 iterations (probe total),none,783487,not counted,placer reads 0.65/0.5 again and global routing sets 0.05 in its own hook; check-clock passes; 1652 hold buffers

@@ -8,7 +8,7 @@ The picture is the placed and clock-tree database of run grt-21, the first with 
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-26 (commit 3538fd1). The run records are in runs/, with the table of all runs in runs/runs.csv.
+Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-28 (commit 250be7c). The run records are in runs/, with the table of all runs in runs/runs.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -18,13 +18,13 @@ Figures are from the run named beside each, and each run record names the commit
 | Testbench | every run passes | 11 of 11 on the RTL, and on the synthesized netlist from three random starts and from all ones | bench-rtl-3; gatesim on the RTL of commit 9eae9be |
 | Mutants | signoff's bars | 30 of 30 caught, 19 of 20 in control logic | testbench of commit 3478e85 (bench-rtl-3 had 2 survivors) |
 | Coverage, lines and branches | 90 % | 99.6 % and 99.1 % | testbench of commit 3478e85 |
-| Core clock, slow corner with OCV | 6.72 ns | setup WNS -0.83 ns, TNS -18.5 ns after the tree, placement parasitics, flow constraints | grt-26 |
-| Hold, after the flow's repair | 0 ns | +0.03 ns with 1,295 hold buffers (flow's own figure, both corners loaded) | grt-26 |
-| Global routing overflow | none | 12,805 after 5 iterations, total of the router's final table (make grt-probe); earlier sums of the congestion report were cut at 20,000 edges | grt-26 |
+| Core clock, slow corner with OCV | 6.72 ns | setup WNS -1.01 ns, TNS -58.0 ns after the tree, placement parasitics, flow constraints | grt-28 |
+| Hold, after the flow's repair | 0 ns | +0.03 ns with 1,652 hold buffers (flow's own figure, both corners loaded) | grt-28 |
+| Global routing overflow | none | 9,388 after 5 iterations, total of the router's final table (make grt-probe); earlier sums of the congestion report were cut at 20,000 edges | grt-28 |
 | Utilization, cells over core less macros | about 48 % base, 52 % final | 47.3 % base after the tree and hold repair; 51.2 % final (estimate) | grt-16, outline |
 | Aspect ratio | near 1.4:1, long edge south | 1.40:1 (check-place) | place-4 |
-| SRAM clock offset | about 0.5 ns | 0.417 ns (check-clock) | grt-26 |
-| Port register clock arrival | within 0.25 ns of the mean | 3.316 to 3.510 ns against 3.458 ns (check-clock passes) | grt-26 |
+| SRAM clock offset | about 0.5 ns | 0.410 ns (check-clock) | grt-28 |
+| Port register clock arrival | within 0.25 ns of the mean | 3.708 to 3.994 ns against 3.844 ns (check-clock passes) | grt-28 |
 | Static IR drop | 3 % per rail | not yet analysed | |
 
 ## Status
@@ -40,8 +40,8 @@ Closed:
 - signoff's power feed points are checked against the block's grid (`make power-sources-check`, with its failing case).
 
 Open:
-- Global routing overflows in every run: 12,805 after five iterations in run grt-26, two thirds of it vertical over the macro rows. Signals can cross a macro row only beside it or between its macros, and the router crosses the macros instead of taking a detour of several hundred micrometres. Three changes in runs grt-21 to grt-26 brought the overflow of the same measure down from 17,729 (run grt-16): the south pins stand in the east window under the street beside the rows, the global-routing layer adjustment is 0.05 instead of 0.65 on Metal2 and 0.5 on Metal3 (with those, grt-16's placement had 163,488), and ties and leaf clock buffers are placed by the pins they drive. Buffering every crossing net through a street, and holding the tree's and the rule stage's registers to their channels, made it worse (runs grt-21, grt-22). The rule stage's matchers still stand in channel T, so the banks' words cross two rows, and the configuration port's buses run along the channels from the west street. Detailed routing, GDS and the whole sign-off wait for a routable placement.
-- Setup misses by 0.83 ns after the tree (run grt-26). A tree-level change that drives the SRAM enable from a register and passes both children to the next level was tried outside the repository and removed the level paths in one run, but moved the worst path to the leaf table's address and left a new mutant survivor, so it is not in.
+- Global routing overflows in every run: 9,388 after five iterations in run grt-28, most of it vertical over the macro rows. Signals can cross a macro row only beside it or between its macros, and the router crosses the macros instead of taking a detour of several hundred micrometres. The changes of runs grt-21 to grt-28 brought the overflow of the same measure down from 17,729 (run grt-16): the south pins stand in the east window under the street beside the rows, global routing sets a layer adjustment of 0.05 while the placer keeps 0.65 on Metal2 and 0.5 on Metal3 (with those in global routing too, grt-16's placement had 163,488), and ties and leaf clock buffers are placed by the pins they drive. Buffering every crossing net through a street, and holding the tree's and the rule stage's registers to their channels, made it worse (runs grt-21, grt-22). The rule stage's matchers still stand in channel T, so the banks' words cross two rows, and the configuration port's buses run along the channels from the west street. Detailed routing, GDS and the whole sign-off wait for a routable placement.
+- Setup misses by 1.01 ns after the tree (run grt-28); the placer settings that relieve routing cost 0.18 ns against run grt-26. A tree-level change that drives the SRAM enable from a register and passes both children to the next level was tried outside the repository and removed the level paths in one run, but moved the worst path to the leaf table's address and left a new mutant survivor, so it is not in.
 - The outline gives the final revision 51.2 % by estimate, 0.8 points under its 52 % (runs/outline.rst); it is kept while routing is open.
 - RTL freeze is not declared, because the routed runs may still call for RTL changes.
 - The final revision (meters) is specified with its test plan but not built.
