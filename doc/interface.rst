@@ -133,7 +133,7 @@ Header transfer
 
 The key is also read as seven 32-bit key words, word *w* being bits 32w+31:32w.
 
-``ptp_time`` is sampled at every edge. It is expected to advance monotonically, in steps of at most a few tens of nanoseconds, with the nanosecond field below 10^9. Any other change is a time step (see the specification, section Time).
+``ptp_time`` is sampled at every edge. It is expected to advance monotonically, in steps of at most 64 ns per edge, with the nanosecond field below 10^9. Any other change is a time step (see the specification, section Time).
 
 Verdict
 =======

@@ -160,7 +160,7 @@ Gate control list
 
 The gate control list holds up to 256 entries, each a set of 32 gate states and an interval in nanoseconds. The active base time *B*, cycle time *C* and list length *N* are loaded from their pending registers by GATE_COMMIT. Cycle *n* starts at *B* + n x C. In each cycle entry 0 starts at the cycle start, and each following entry when the intervals of the earlier ones have passed. If the intervals add up to less than *C*, the last entry holds its gate states until the cycle ends. If they add up to more, the entry that reaches the cycle end is cut there and the entries after it are not used in that cycle. The cycle start, not the sum of the intervals, sets the phase, so the list never drifts.
 
-The list is stepped by comparing the registered PTP time with the next switch time, with the next entry read ahead. The list restarts after a core reset, a commit, the enabling of the list in CONTROL, and a time step, which for the list is time going back or moving forward by more than *C* between two edges. While the time is before *B* the gates hold GATE_RESYNC_STATE, and entry 0 starts at the first edge at which the time is at or past *B*. Otherwise a sequential divider computes (*t* + 4 us - *B*) modulo *C* for the time *t* at the restart, the stepper finds the entry that holds that position, and that entry takes effect with what is left of its interval when the time reaches *t* + 4 us, 595 cycles after the restart. Meanwhile, and while the list is disabled, the gates hold GATE_RESYNC_STATE and STATUS bit 1 is clear. The gates are in synchronization at most 800 cycles after a restart at or past *B*.
+The list is stepped by comparing the registered PTP time with the next switch time, with the next entry read ahead. The list restarts after a core reset, a commit, the enabling of the list in CONTROL, and a time step, which for the list is time going back or moving forward by more than *C* between two edges. While the time is before *B* the gates hold GATE_RESYNC_STATE, and entry 0 starts at the first edge at which the time is at or past *B*. Otherwise a sequential divider computes (*t* + 4 us - *B*) modulo *C* for the time *t* at the restart, the stepper finds the entry that holds that position, and that entry takes effect with what is left of its interval when the time reaches *t* + 4 us, 595 cycles after the restart. Meanwhile, and while the list is disabled, the gates hold GATE_RESYNC_STATE and STATUS bit 1 is clear. The gates are in synchronization at most 800 cycles after a restart at or past *B*. A time step is detected three cycles after the stepper first sees the new time. Any change of the registered time other than an advance of at most 64 ns holds the stepper for those three cycles, so until the step is detected the gates keep the states in force before it, and from then until the restarted list takes effect they hold GATE_RESYNC_STATE. A smaller jump holds the stepper for three cycles, after which it catches up.
 
 Intervals shorter than 16 cycles (107.5 ns) are not supported. The stepper takes one entry per read, and an entry shorter than that is applied late, for less than its interval or not at all, but the switch times of the later entries do not move.
 

@@ -195,6 +195,36 @@ module gate_list (
     end
   end
 
+  // the step check answers three cycles after the stepper sees the time, so any move other than
+  // a small advance holds the stepper until then; otherwise a forward step takes entries by the
+  // old switch times and shows them in synchronization
+  localparam logic [30:0] ADVANCE_NS = 31'd64;
+
+  logic [30:0] advance_limit;
+  logic        same_second;
+  logic        next_second;
+  logic        time_jump;
+  logic [1:0]  jump_hold;
+  logic        stepper_hold;
+
+  assign same_second = seconds_high == 25'sd0 && seconds_low == 25'sd0;
+  assign next_second = (seconds_high == 25'sd0 && seconds_low == 25'sd1)
+                    || (seconds_high == 25'sd1 && seconds_low == -25'sd16_777_215);
+  assign time_jump = !(same_second && {1'b0, time_ns} <= advance_limit)
+                  && !(next_second && advance_limit >= {1'b0, NS_PER_SECOND}
+                       && {1'b0, time_ns} <= advance_limit - {1'b0, NS_PER_SECOND});
+  assign stepper_hold = time_jump || jump_hold != 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      advance_limit <= ADVANCE_NS;
+      jump_hold <= 2'b00;
+    end else begin
+      advance_limit <= {1'b0, time_ns} + ADVANCE_NS;
+      jump_hold <= {jump_hold[0], time_jump};
+    end
+  end
+
   // sequence control
   logic enabled;
   logic leave;
@@ -626,7 +656,7 @@ module gate_list (
   assign reached_after = time_seconds > after_seconds || (time_seconds == after_seconds && time_ns >= after_ns);
 
   // an entry whose successor is also due is skipped
-  assign take_next = state == RUN && !leave && next_valid && reached_next;
+  assign take_next = state == RUN && !leave && !stepper_hold && next_valid && reached_next;
   assign take_after = take_next && after_valid && reached_after;
 
   assign push_valid = scan_found || push;

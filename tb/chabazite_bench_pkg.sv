@@ -2839,6 +2839,28 @@ package chabazite_bench_pkg;
       cross_switch(base + 64'd50_000, "entry 2 at its switch time after a restart across a second");
       cross_switch(base + 64'd90_000, "entry 3 at its switch time after a restart across a second");
       stop_traffic();
+
+      // forward steps by whole cycles from inside entry 0, one at each slot phase. The position does not
+      // move, so until the list restarts the gates must stay those of entry 0, never the entries after it.
+      write_register(REG_CONTROL, 64'h1);
+      write_word(TARGET_GATE_LIST, 16'd0, gate_entry(32'h0000_000F, 32'd1_800));
+      write_word(TARGET_GATE_LIST, 16'd1, gate_entry(32'h0000_00F0, 32'd300));
+      write_word(TARGET_GATE_LIST, 16'd2, gate_entry(32'h0000_00F0, 32'd300));
+      base = ptp_driven - 64'd50_000;
+      set_gate_list(base, 64'd2_400, 3);
+      write_register(REG_CONTROL, 64'h3);
+      run_slots(8, 1'b0, 1000000, 0);
+      for (int phase = 0; phase < 5; phase++) begin
+        wait_cycles(SYNC_BOUND + 20);
+        while ((ptp_driven - base) % 64'd2_400 < 64'd200 || (ptp_driven - base) % 64'd2_400 > 64'd1_000 ||
+               last_accept < 0 || (core_edge - last_accept) % 5 != phase) @(core_tick);
+        resync_before = verdicts_resync;
+        jump_time(ptp_driven + 64'd24_000);
+        wait_cycles(latency + 10);
+        intent(verdicts_resync > resync_before, "restart after a step of whole cycles");
+      end
+      wait_cycles(SYNC_BOUND + 20);
+      stop_traffic();
     endtask
 
     // (t + 4 us - base) mod cycle at a restart at t leaves a remainder of the cycle that borrows across bit 16
