@@ -21,6 +21,7 @@
     "rtl/gate_list.sv",
     "rtl/ring_node.sv",
     "rtl/config_port.sv",
+    "rtl/maint_relay.sv",
     "rtl/chabazite.sv"
   ],
   "inc": [],

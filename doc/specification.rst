@@ -263,7 +263,7 @@ A ring write of a counter is made at 2D + 8 unless the header of the slot is a r
 
 The ager reads the state word at its pointer at 2D + 7 and decides in the cycle that ends at 2D + 9, the edge of the header's own write. It writes the word again with take-any set at 2D + 10 when take-any is clear and the timeout has expired. It makes no write, and goes on to the next stream, when the header of the slot writes the state of the same stream at 2D + 9. When the ring reads or writes the state table at 2D + 10 of that slot, the ager makes no write and reads the same stream again in the next slot.
 
-A ring access to the stream-state tables raises ``maint_done`` in the cycle after edge 2D + 11, and a schedule access in the cycle after 2D + 9, whatever the headers are doing. The deferred write therefore adds nothing to the answer time. ``maint_done`` comes at most nine cycles after the first cycle of ``maint_valid``.
+A ring access to the stream-state tables raises ``maint_done`` in the cycle after edge 2D + 11, and a schedule access in the cycle after 2D + 9, whatever the headers are doing. The deferred write therefore adds nothing to the answer time. At the unit, ``maint_done`` comes at most nine cycles after the first cycle of ``maint_valid``, and the relay in channel S adds one cycle each way at the configuration port.
 
 Ager
 ----
@@ -294,7 +294,7 @@ Both models check four properties. For ownership, every read-modify-write writes
    * - Messages
      - 177,186
      - 2 s
-     - Edges and slot phases, which appear only as the rules that follow from them (the ager's visit lies between two header reads, and a ring access to state or history waits for no open update). Word values, which are checked as flags of words written since a read. The schedule table, ring frames, busy answers, and more than one request at a time.
+     - Edges and slot phases, which appear only as the rules that follow from them (the ager's visit lies between two header reads, and a ring access to state or history waits for no open update). Word values, which are checked as flags of words written since a read. The schedule table, ring frames, busy answers, and more than one request at a time. The maintenance relays, which add cycles but no states at the tables.
    * - Pipeline
      - 67,678
      - 3 s
@@ -352,6 +352,8 @@ Configuration
 Software writes arrive over the ring in 16-bit pieces and are collected in a 64-bit staging register of the ring node. The whole word crosses into the core domain as one request and is written in one cycle: a register at any cycle, a table word in the table's maintenance phase. A header therefore sees every word either old or new. The gate control list's base time, cycle time and length are a group of pending registers with one commit. A read returns one whole word into a holding register, so a 32-bit counter is never read in two halves.
 
 The ring node and the core's configuration port cross by a four-phase request and acknowledge, each through a two-flop synchronizer. Address, operation and data are held stable while the request is up, and the read data and status while the acknowledge is up. These holding registers have no reset and load only while their own request or acknowledge is low. The core copies a request into its own register at the synchronized request edge. A request that is already high when the core domain leaves reset is stale, and so is a request that the core's synchronizer shows within the first 20 cycles after the core leaves reset. The core acknowledges a stale request with an error status and executes nothing.
+
+The configuration port drives the tables through a maintenance bus that is relayed by registers in channels S, R and T, in that order. The relay in channel S serves the gate control list and the sequence-recovery unit, the one in R the rule banks, and the one in T the tree levels, the flop nodes and the leaf table. Each relay passes the request on one cycle later and returns the answer of its own units, or of the relay beyond it, one cycle later, so a table in channel T sees a request three cycles after the port and the port sees its answer three cycles after the table. A relay drops its units' request in the cycle after one of them answers and keeps it low until the port drops the request, so a table is accessed once for each request. Only one request is outstanding at a time, so the answer path carries no more than one word. The relays keep the bus at 82 wires towards the tables and 65 back across each pair of macro rows, where the plain bus ran from the port to every table and back (run grt-29).
 
 The 20 cycles cover a request that the ring node raises just before it sees a short core reset. The configuration port holds the core's reset state for three cycles past the reset, so that the shortest reset of three cycles shows for six (40.3 ns), longer than a ``ring_clk`` period, and the ring node reads it through a two-flop synchronizer. The reset state rises at the third ``core_clk`` edge after ``core_rst_n`` falls, and the node sees it at most two ``ring_clk`` cycles (80 ns) later, about 15 ``core_clk`` cycles after the fall. A request raised up to then reaches the core's synchronizer output by the 17th edge after the fall. After the shortest reset the core runs from the sixth edge after the fall, so such a request arrives by the 12th cycle of running, and the node answers the access with error because it has seen the reset. The core must therefore not execute it, and 20 cycles leave a margin of eight. The node raises no new request until 8 ``ring_clk`` cycles (about 48 ``core_clk`` cycles) after it sees the reset end, so a fresh request is never taken as stale.
 

@@ -23,7 +23,6 @@ module chabazite #(
 );
 
   localparam int LAST_LEVEL = TREE_DEPTH - 1;
-  localparam int UNITS = TREE_DEPTH + 3;
 
   // resets
   logic core_reset;
@@ -60,24 +59,139 @@ module chabazite #(
   logic [31:0] gate_resync_state;
   logic        gate_commit;
 
-  // maintenance bus
+  // maintenance bus from the configuration port, relayed through channels S, R and T
+  localparam int T_UNITS = TREE_DEPTH;
+
   logic        maint_valid;
   logic        maint_write;
   logic [7:0]  maint_target;
   logic [7:0]  maint_index;
   logic [63:0] maint_write_data;
-  logic [UNITS-1:0]       unit_done;
-  logic [63:0]            unit_read_data [UNITS];
-  logic                   maint_done;
-  logic [63:0]            maint_read_data;
+  logic        maint_done;
+  logic [63:0] maint_read_data;
 
-  always_comb begin
-    maint_done = |unit_done;
-    maint_read_data = 64'd0;
-    for (int unit = 0; unit < UNITS; unit++) begin
-      maint_read_data = maint_read_data | unit_read_data[unit];
-    end
-  end
+  logic        s_valid;
+  logic        s_write;
+  logic [7:0]  s_target;
+  logic [7:0]  s_index;
+  logic [63:0] s_write_data;
+  logic [1:0]  s_done;
+  logic [63:0] s_read_data [2];
+
+  logic        r_valid;
+  logic        r_write;
+  logic [7:0]  r_target;
+  logic [7:0]  r_index;
+  logic [63:0] r_write_data;
+  logic [0:0]  r_done;
+  logic [63:0] r_read_data [1];
+
+  logic        t_valid;
+  logic        t_write;
+  logic [7:0]  t_target;
+  logic [7:0]  t_index;
+  logic [63:0] t_write_data;
+  logic [T_UNITS-1:0] t_done;
+  logic [63:0] t_read_data [T_UNITS];
+
+  logic        s_to_r_valid;
+  logic        s_to_r_write;
+  logic [7:0]  s_to_r_target;
+  logic [7:0]  s_to_r_index;
+  logic [63:0] s_to_r_write_data;
+  logic        r_to_s_done;
+  logic [63:0] r_to_s_read_data;
+
+  logic        r_to_t_valid;
+  logic        r_to_t_write;
+  logic [7:0]  r_to_t_target;
+  logic [7:0]  r_to_t_index;
+  logic [63:0] r_to_t_write_data;
+  logic        t_to_r_done;
+  logic [63:0] t_to_r_read_data;
+
+  maint_relay #(
+    .UNITS(2)
+  ) u_relay_s (
+    .clk(core_clk),
+    .reset(core_reset),
+    .in_valid(maint_valid),
+    .in_write(maint_write),
+    .in_target(maint_target),
+    .in_index(maint_index),
+    .in_write_data(maint_write_data),
+    .in_done(maint_done),
+    .in_read_data(maint_read_data),
+    .out_valid(s_to_r_valid),
+    .out_write(s_to_r_write),
+    .out_target(s_to_r_target),
+    .out_index(s_to_r_index),
+    .out_write_data(s_to_r_write_data),
+    .out_done(r_to_s_done),
+    .out_read_data(r_to_s_read_data),
+    .unit_valid(s_valid),
+    .unit_done(s_done),
+    .unit_read_data(s_read_data)
+  );
+
+  assign s_write = s_to_r_write;
+  assign s_target = s_to_r_target;
+  assign s_index = s_to_r_index;
+  assign s_write_data = s_to_r_write_data;
+
+  maint_relay #(
+    .UNITS(1)
+  ) u_relay_r (
+    .clk(core_clk),
+    .reset(core_reset),
+    .in_valid(s_to_r_valid),
+    .in_write(s_to_r_write),
+    .in_target(s_to_r_target),
+    .in_index(s_to_r_index),
+    .in_write_data(s_to_r_write_data),
+    .in_done(r_to_s_done),
+    .in_read_data(r_to_s_read_data),
+    .out_valid(r_to_t_valid),
+    .out_write(r_to_t_write),
+    .out_target(r_to_t_target),
+    .out_index(r_to_t_index),
+    .out_write_data(r_to_t_write_data),
+    .out_done(t_to_r_done),
+    .out_read_data(t_to_r_read_data),
+    .unit_valid(r_valid),
+    .unit_done(r_done),
+    .unit_read_data(r_read_data)
+  );
+
+  assign r_write = r_to_t_write;
+  assign r_target = r_to_t_target;
+  assign r_index = r_to_t_index;
+  assign r_write_data = r_to_t_write_data;
+
+  // the last relay has nothing beyond it, so its outgoing copy feeds only its own units
+  maint_relay #(
+    .UNITS(T_UNITS)
+  ) u_relay_t (
+    .clk(core_clk),
+    .reset(core_reset),
+    .in_valid(r_to_t_valid),
+    .in_write(r_to_t_write),
+    .in_target(r_to_t_target),
+    .in_index(r_to_t_index),
+    .in_write_data(r_to_t_write_data),
+    .in_done(t_to_r_done),
+    .in_read_data(t_to_r_read_data),
+    .out_valid(),
+    .out_write(t_write),
+    .out_target(t_target),
+    .out_index(t_index),
+    .out_write_data(t_write_data),
+    .out_done(1'b0),
+    .out_read_data(64'd0),
+    .unit_valid(t_valid),
+    .unit_done(t_done),
+    .unit_read_data(t_read_data)
+  );
 
   // time
   logic [79:0] ptp_q;
@@ -114,13 +228,13 @@ module chabazite #(
     .gate_list_length(gate_list_length),
     .gate_resync_state(gate_resync_state),
     .gate_commit(gate_commit),
-    .maint_valid(maint_valid),
-    .maint_write(maint_write),
-    .maint_target(maint_target),
-    .maint_index(maint_index),
-    .maint_write_data(maint_write_data),
-    .maint_done(unit_done[0]),
-    .maint_read_data(unit_read_data[0]),
+    .maint_valid(s_valid),
+    .maint_write(s_write),
+    .maint_target(s_target),
+    .maint_index(s_index),
+    .maint_write_data(s_write_data),
+    .maint_done(s_done[0]),
+    .maint_read_data(s_read_data[0]),
     .gate_state(gate_state),
     .gate_in_sync(gate_in_sync),
     .gate_entry(gate_entry)
@@ -231,13 +345,13 @@ module chabazite #(
     .head_valid(head_valid),
     .head_live(head_live),
     .head_data(head_data),
-    .maint_valid(maint_valid),
-    .maint_write(maint_write),
-    .maint_target(maint_target),
-    .maint_index(maint_index),
-    .maint_write_data(maint_write_data),
-    .maint_done(unit_done[1]),
-    .maint_read_data(unit_read_data[1]),
+    .maint_valid(t_valid),
+    .maint_write(t_write),
+    .maint_target(t_target),
+    .maint_index(t_index),
+    .maint_write_data(t_write_data),
+    .maint_done(t_done[0]),
+    .maint_read_data(t_read_data[0]),
     .key_valid(key_valid[1]),
     .key_live(key_live[1]),
     .key_data(key_data[1]),
@@ -261,13 +375,13 @@ module chabazite #(
       .walk_in_active(walk_active[level-1]),
       .walk_in_leaf(walk_leaf[level-1]),
       .walk_in_index(walk_index[level-1]),
-      .maint_valid(maint_valid),
-      .maint_write(maint_write),
-      .maint_target(maint_target),
-      .maint_index(maint_index),
-      .maint_write_data(maint_write_data),
-      .maint_done(unit_done[level]),
-      .maint_read_data(unit_read_data[level]),
+      .maint_valid(t_valid),
+      .maint_write(t_write),
+      .maint_target(t_target),
+      .maint_index(t_index),
+      .maint_write_data(t_write_data),
+      .maint_done(t_done[level-1]),
+      .maint_read_data(t_read_data[level-1]),
       .key_valid(key_valid[level]),
       .key_live(key_live[level]),
       .key_data(key_data[level]),
@@ -288,13 +402,13 @@ module chabazite #(
     .reset(core_reset),
     .walk_active(walk_active[LAST_LEVEL]),
     .walk_index(walk_index[LAST_LEVEL]),
-    .maint_valid(maint_valid),
-    .maint_write(maint_write),
-    .maint_target(maint_target),
-    .maint_index(maint_index),
-    .maint_write_data(maint_write_data),
-    .maint_done(unit_done[TREE_DEPTH]),
-    .maint_read_data(unit_read_data[TREE_DEPTH]),
+    .maint_valid(t_valid),
+    .maint_write(t_write),
+    .maint_target(t_target),
+    .maint_index(t_index),
+    .maint_write_data(t_write_data),
+    .maint_done(t_done[TREE_DEPTH-1]),
+    .maint_read_data(t_read_data[TREE_DEPTH-1]),
     .leaf_valid(leaf_valid),
     .leaf_word(leaf_word)
   );
@@ -326,13 +440,13 @@ module chabazite #(
     .key_in_data(key_data[LAST_LEVEL]),
     .leaf_valid(leaf_valid),
     .leaf_word(leaf_word),
-    .maint_valid(maint_valid),
-    .maint_write(maint_write),
-    .maint_target(maint_target),
-    .maint_index(maint_index),
-    .maint_write_data(maint_write_data),
-    .maint_done(unit_done[TREE_DEPTH+1]),
-    .maint_read_data(unit_read_data[TREE_DEPTH+1]),
+    .maint_valid(r_valid),
+    .maint_write(r_write),
+    .maint_target(r_target),
+    .maint_index(r_index),
+    .maint_write_data(r_write_data),
+    .maint_done(r_done[0]),
+    .maint_read_data(r_read_data[0]),
     .match_valid(match_valid),
     .match_live(match_live),
     .match_matched(match_matched),
@@ -378,13 +492,13 @@ module chabazite #(
     .time_stamp(time_stamp),
     .default_action(default_action),
     .recovery_timeout(recovery_timeout),
-    .maint_valid(maint_valid),
-    .maint_write(maint_write),
-    .maint_target(maint_target),
-    .maint_index(maint_index),
-    .maint_write_data(maint_write_data),
-    .maint_done(unit_done[TREE_DEPTH+2]),
-    .maint_read_data(unit_read_data[TREE_DEPTH+2]),
+    .maint_valid(s_valid),
+    .maint_write(s_write),
+    .maint_target(s_target),
+    .maint_index(s_index),
+    .maint_write_data(s_write_data),
+    .maint_done(s_done[1]),
+    .maint_read_data(s_read_data[1]),
     .decision_valid(decision_valid),
     .decision_data(decision_data)
   );
