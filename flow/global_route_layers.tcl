@@ -4,3 +4,15 @@
 # grt-16 against 17,729 with none (five iterations each).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The tree's nets route at the default width and spacing. Their non-default rule takes two to
+# three tracks a net in the streets, and with it the router stopped at 1,230 units of
+# overflow after 62 rounds and then took the rule off one net at a time (run grt-31).
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "global_route_layers: non-default rule taken off $ndr_nets clock nets"

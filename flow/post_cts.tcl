@@ -80,6 +80,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CHABAZITE_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # clock arrivals: the SRAM pins against the registers
 proc mean_arrival {pins} {
   set sum 0.0
@@ -128,6 +130,69 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "post_cts: %d delay buffers, clock arrival %.3f ns at the SRAM pins, %.3f ns at the registers" \
   $added [mean_arrival $macro_pins] [mean_arrival $register_pins]]
+
+# The register tree reaches channel T about 0.7 ns later than the band, so one offset for
+# every row leaves the tree levels' SRAMs over 1 ns ahead of the word registers that
+# launch the next level's address. Each row buffer gets delay buffers in front until
+# its macros lead their own read-word registers by no more than the planned 0.5 ns
+# plus 0.1 ns.
+set register_masters {}
+foreach cell [all_registers -cells] {
+  dict set register_masters [get_property $cell ref_name] 1
+}
+set row_delays 0
+foreach net [$block getNets] {
+  if {![string match core_clk_sram_row* [$net getName]]} {
+    continue
+  }
+  set row_buffer [[driver_of $net] getInst]
+  set row_macro_pins {}
+  set word_pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend row_macro_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && [dict exists $register_masters [[$load_inst getMaster] getName]]} {
+          lappend word_pins [get_pins [$load_inst getName]/CLK]
+        }
+      }
+    }
+  }
+  if {[llength $word_pins] == 0} {
+    continue
+  }
+  set added_here 0
+  while {[mean_arrival $word_pins] - [mean_arrival $row_macro_pins] > 0.6 && $added_here < 12} {
+    set input [$row_buffer findITerm A]
+    set upstream [$input getNet]
+    set box [$row_buffer getBBox]
+    set delay [odb::dbInst_create $block $delay_master [$net getName]_delay$added_here]
+    $delay setLocation [$box xMin] [expr {[$box yMin] + ($added_here + 1) * 4 * $dbu}]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block [$net getName]_delayed$added_here]
+    $delayed setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm X] connect $delayed
+    $input connect $delayed
+    global_connect
+    estimate_parasitics -placement
+    incr added_here
+  }
+  incr row_delays $added_here
+  puts [format "post_cts: %s %d delay buffers, SRAM pins %.3f ns, read-word registers %.3f ns" \
+    [$net getName] $added_here [mean_arrival $row_macro_pins] [mean_arrival $word_pins]]
+}
+detailed_placement
+estimate_parasitics -placement
 
 source [file join [file dirname [info script]] port_clock_balance.tcl]
 

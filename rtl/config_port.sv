@@ -112,8 +112,8 @@ module config_port #(
 
   clock_gate u_copy_cg (
     .clk(clk),
-    .enable(request_rise || reset),
-    .test_enable(test_mode),
+    .enable(request_rise),
+    .test_enable(test_mode || reset),
     .gated_clk(copy_clk)
   );
 
@@ -189,8 +189,8 @@ module config_port #(
 
   clock_gate u_default_action_cg (
     .clk(clk),
-    .enable(write_select[REG_DEFAULT_ACTION[3:0]] || reset),
-    .test_enable(test_mode),
+    .enable(write_select[REG_DEFAULT_ACTION[3:0]]),
+    .test_enable(test_mode || reset),
     .gated_clk(default_action_clk)
   );
 
@@ -206,8 +206,8 @@ module config_port #(
 
   clock_gate u_week_offset_cg (
     .clk(clk),
-    .enable(write_select[REG_WEEK_OFFSET[3:0]] || reset),
-    .test_enable(test_mode),
+    .enable(write_select[REG_WEEK_OFFSET[3:0]]),
+    .test_enable(test_mode || reset),
     .gated_clk(week_offset_clk)
   );
 
@@ -223,8 +223,8 @@ module config_port #(
 
   clock_gate u_recovery_timeout_cg (
     .clk(clk),
-    .enable(write_select[REG_RECOVERY_TIMEOUT[3:0]] || reset),
-    .test_enable(test_mode),
+    .enable(write_select[REG_RECOVERY_TIMEOUT[3:0]]),
+    .test_enable(test_mode || reset),
     .gated_clk(recovery_timeout_clk)
   );
 
@@ -240,8 +240,8 @@ module config_port #(
 
   clock_gate u_base_seconds_cg (
     .clk(clk),
-    .enable(write_select[REG_GATE_BASE_SECONDS[3:0]] || reset),
-    .test_enable(test_mode),
+    .enable(write_select[REG_GATE_BASE_SECONDS[3:0]]),
+    .test_enable(test_mode || reset),
     .gated_clk(base_seconds_clk)
   );
 
@@ -257,8 +257,8 @@ module config_port #(
 
   clock_gate u_base_ns_cg (
     .clk(clk),
-    .enable(write_select[REG_GATE_BASE_NS[3:0]] || reset),
-    .test_enable(test_mode),
+    .enable(write_select[REG_GATE_BASE_NS[3:0]]),
+    .test_enable(test_mode || reset),
     .gated_clk(base_ns_clk)
   );
 
@@ -274,8 +274,8 @@ module config_port #(
 
   clock_gate u_cycle_time_cg (
     .clk(clk),
-    .enable(write_select[REG_GATE_CYCLE_TIME[3:0]] || reset),
-    .test_enable(test_mode),
+    .enable(write_select[REG_GATE_CYCLE_TIME[3:0]]),
+    .test_enable(test_mode || reset),
     .gated_clk(cycle_time_clk)
   );
 
@@ -291,8 +291,8 @@ module config_port #(
 
   clock_gate u_list_length_cg (
     .clk(clk),
-    .enable(write_select[REG_GATE_LIST_LENGTH[3:0]] || reset),
-    .test_enable(test_mode),
+    .enable(write_select[REG_GATE_LIST_LENGTH[3:0]]),
+    .test_enable(test_mode || reset),
     .gated_clk(list_length_clk)
   );
 
@@ -308,8 +308,8 @@ module config_port #(
 
   clock_gate u_resync_state_cg (
     .clk(clk),
-    .enable(write_select[REG_GATE_RESYNC_STATE[3:0]] || reset),
-    .test_enable(test_mode),
+    .enable(write_select[REG_GATE_RESYNC_STATE[3:0]]),
+    .test_enable(test_mode || reset),
     .gated_clk(resync_state_clk)
   );
 

@@ -95,8 +95,8 @@ module gate_list (
 
   clock_gate u_active_cg (
     .clk(clk),
-    .enable(gate_commit || reset),
-    .test_enable(test_mode),
+    .enable(gate_commit),
+    .test_enable(test_mode || reset),
     .gated_clk(active_clk)
   );
 

@@ -38,8 +38,8 @@ module input_stage (
 
   clock_gate u_head_cg (
     .clk(clk),
-    .enable(accept || reset),
-    .test_enable(test_mode),
+    .enable(accept),
+    .test_enable(test_mode || reset),
     .gated_clk(head_clk)
   );
 

@@ -91,8 +91,8 @@ module rule_stage #(
 
   clock_gate u_key_cg (
     .clk(clk),
-    .enable(key_load || reset),
-    .test_enable(test_mode),
+    .enable(key_load),
+    .test_enable(test_mode || reset),
     .gated_clk(key_clk)
   );
 
@@ -158,8 +158,8 @@ module rule_stage #(
 
   clock_gate u_request_cg (
     .clk(clk),
-    .enable(accept || reset),
-    .test_enable(test_mode),
+    .enable(accept),
+    .test_enable(test_mode || reset),
     .gated_clk(request_clk)
   );
 

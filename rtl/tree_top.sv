@@ -54,8 +54,8 @@ module tree_top (
 
   clock_gate u_key_cg (
     .clk(clk),
-    .enable(key_load || reset),
-    .test_enable(test_mode),
+    .enable(key_load),
+    .test_enable(test_mode || reset),
     .gated_clk(key_clk)
   );
 
