@@ -41,6 +41,10 @@ foreach net [$leaf_block getNets] {
       continue
     }
     set inst [$iterm getInst]
+    # the tree builder's dummy loads stay on the leaf and are not delayed
+    if {[string match clkload* [$inst getName]]} {
+      continue
+    }
     if {![leaf_is_register $inst] || [[$iterm getMTerm] getName] ne "CLK"
         || ![dict exists $core_registers [string map {\\ {}} [$inst getName]]]} {
       set leaf 0
