@@ -2,15 +2,15 @@
 # and the hooks can source it for the row plan.
 
 namespace eval floorplan {
-  # Outline inputs, measured at the floorplan stage before ties and scan replacement: cell
-  # area without the ABC buffers, and the flops (run grt-3). The growth covers placement,
-  # the clock tree and repair, as measured in run grt-3 from the scan netlist to the
-  # repaired tree (629,812 to about 805,000 um2, 28 %), with 4 points more for the repair
-  # at routing.
-  variable synth_area 527400.0
-  variable flop_count 6450
+  # Outline inputs, measured at the floorplan stage before ties and scan replacement: the
+  # standard-cell area with synthesis buffers, and the flops (run grt-32). The growth covers
+  # placement, the clock tree and repair, as measured in run grt-32 from the scan netlist to
+  # the repaired tree (757,349 to 895,878 um2, 18.3 %), with 4 points more for the repair at
+  # routing.
+  variable synth_area 656789.0
+  variable flop_count 6928
   variable scan_growth [expr {(16.80 - 12.96) * 3.78}]
-  variable tree_growth 0.32
+  variable tree_growth 0.223
   variable utilization 0.48
   variable aspect 1.4
   # the grid has no ring, so the core keeps only a small margin
@@ -21,13 +21,13 @@ namespace eval floorplan {
   variable row_height 3.78
   variable grid 0.005
 
-  # Channels from the cell area that each one holds, grown like the rest. The outline is
-  # about 44 um lower than the planned stack, and the band's logic measured twice its
-  # estimate, so S and R keep little more than their macro pins need and the band takes
-  # the rest.
+  # Channels from the cell area that each one holds, grown like the rest. Channel T keeps
+  # the tree's logic and has no overflow. S and R take the height that the larger outline
+  # of run grt-34 adds, since the last overflow lay in channel S and on the nets between
+  # S and R (run grt-32); the band takes the rest.
   variable channel_T 190.0
-  variable channel_S 82.0
-  variable channel_R 82.0
+  variable channel_S 105.0
+  variable channel_R 105.0
   variable back_gap 10.0
   variable macro_spacing 30.0
   # Rows below the top one start this far from the west edge. The east channel alone could
