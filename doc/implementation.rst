@@ -2,7 +2,7 @@
 Chabazite-CLS floorplan, clocking and power
 ===================================================
 
-Chabazite-CLS is hardened flat as one block of 2,070.4 x 1,479.4 um, long edge south. Its sixteen SRAM macros stand in seven horizontal rows. Six of them face each other in pairs across three logic channels (T, R and S), and the southernmost faces a band of port logic along the south edge. The rows end short of the east edge, leaving a vertical channel for the hops between channels. The figures below are derived from the architecture, from the kit's views (the SRAM LEF and Liberty files, the standard-cell Liberty and the technology LEF) and from the floorplan script. Figures that rest on an estimate are marked as estimates, and each is replaced by the figure of the run that measures it, as recorded in the run records.
+Chabazite-CLS is hardened flat as one block of 2,144.1 x 1,532.1 um, long edge south. Its sixteen SRAM macros stand in seven horizontal rows. Six of them face each other in pairs across three logic channels (T, R and S), and the southernmost faces a band of port logic along the south edge. The rows end short of the east edge, leaving a vertical channel for the hops between channels. The figures below are derived from the architecture, from the kit's views (the SRAM LEF and Liberty files, the standard-cell Liberty and the technology LEF) and from the floorplan script. Figures that rest on an estimate are marked as estimates, and each is replaced by the figure of the run that measures it, as recorded in the run records.
 
 Outline
 =======
@@ -79,19 +79,19 @@ The scan term is the growth of each flop from ``sg13g2_dfrbpq_1`` (12.96 um wide
    * - Figure
      - Value
    * - A\ :sub:`placed`
-     - 0.820 mm²
+     - 0.926 mm²
    * - A\ :sub:`core` from the formula
-     - 3.056 mm²
+     - 3.278 mm²
    * - Die
-     - 2,070.4 x 1,479.4 um
+     - 2,144.1 x 1,532.1 um
    * - Core, after snapping
-     - (1.44, 3.78) to (2,069.28, 1,477.98), 2,067.84 x 1,474.20 um
+     - (1.44, 3.78) to (2,142.72, 1,530.90), 2,141.28 x 1,527.12 um
    * - Utilization of the snapped core
      - 48.2 %
 
 Each 0.01 mm² of placed cells moves the core by about 7 um in width and 5 um in height. Below about 0.74 mm² of placed cells the formula gives a core too low for the row stack, at which the script stops (section Row stack), and too narrow for the traffic estimated beside row 6 (section Rows and the east channel). The outline is fixed at RTL freeze.
 
-The plan estimated the outline at 2,130 x 1,520 um, with the core height set by the row stack and 0.80 mm² of synthesized cells (estimate). The measured area was smaller. Run grt-2 was made with a die of 2,000.0 x 1,429.1 um derived from an earlier measurement and a lower growth, and its repaired tree stood at 51.9 % against the 48 % target. Run grt-3 was made with a die of 2,039.5 x 1,457.4 um, drawn with the growth of run grt-2 rounded up to 25 %. Its tree and repair grew the scan netlist by 28 %, and that growth went into the outline above.
+The plan estimated the outline at 2,130 x 1,520 um, with the core height set by the row stack and 0.80 mm² of synthesized cells (estimate). The measured area was smaller. Run grt-2 was made with a die of 2,000.0 x 1,429.1 um derived from an earlier measurement and a lower growth, and its repaired tree stood at 51.9 % against the 48 % target. Run grt-3 was made with a die of 2,039.5 x 1,457.4 um, drawn with the growth of run grt-2 rounded up to 25 %. Its tree and repair grew the scan netlist by 28 %, and that growth set the outline of runs grt-3 to grt-33, 2,070.4 x 1,479.4 um. With the maintenance relays and the balanced clock tree, run grt-32 measured 895,878 um² after the tree, 52.7 % of that core. The outline above comes from grt-32: 656,789 um² of cells at the floorplan stage, 6,928 flops, and a growth of 18.3 % from the scan netlist to the repaired tree with 4 points more for the repair at routing.
 
 Row stack
 =========
@@ -121,7 +121,7 @@ Rows face each other in pairs across a channel, so that every pin edge of a macr
      - 118.78
      - rule banks 0 and 1
    * - Channel R
-     - 81.56
+     - 104.24
      - leaf word to banks, four matchers, first-match merge
    * - Row 4, MX
      - 118.78
@@ -133,7 +133,7 @@ Rows face each other in pairs across a channel, so that every pin edge of a macr
      - 118.78
      - schedule, gate control list
    * - Channel S
-     - 82.27
+     - 104.95
      - window, gate and recovery read-modify-write
    * - Row 2, MX
      - 136.97
@@ -145,24 +145,24 @@ Rows face each other in pairs across a channel, so that every pin edge of a macr
      - 136.97
      - stream state 2 and 3 (counters)
    * - South band
-     - 223.02
+     - 230.58
      - port registers, time-of-week, gate stepper, counter updates, verdict, ring node and configuration port at the west end
    * - Total
-     - 1,474.20
-     - 867.84 of macros, 353.41 of channels, 29.93 of gaps, 223.02 of band
+     - 1,527.12
+     - 867.84 of macros, 398.77 of channels, 29.93 of gaps, 230.58 of band
 
-The script sets the channels at 190 um (T) and 82 um (S and R) and the gaps at 10 um. Row 7 is flush with the top of the core, and every row below it is placed on the 3.78 um row grid, so each channel and gap comes within half a row of its figure. The band takes what is left of the core height, and the script stops if it falls below 180 um. In row 6 level 3 stands at the west end, under level 4, and the leaf table at the east end, under level 6, so that each level's compare drives the next SRAM straight across channel T. In run grt-3, with levels 2 and 3 the other way round, the compare from level 3 into level 4 ran 600 um along the channel and was the worst path. The plan had channels of 250 and 130 um and a band of about 110 um for an estimated 96,000 um² of band logic. The outline is about 44 um lower than that stack, and the band's logic came out at about twice its estimate, so S and R keep little more than their macro pins need and the band takes the rest.
+The script sets the channels at 190 um (T) and 105 um (S and R) and the gaps at 10 um. Row 7 is flush with the top of the core, and every row below it is placed on the 3.78 um row grid, so each channel and gap comes within half a row of its figure. The band takes what is left of the core height, and the script stops if it falls below 180 um. In row 6 level 3 stands at the west end, under level 4, and the leaf table at the east end, under level 6, so that each level's compare drives the next SRAM straight across channel T. In run grt-3, with levels 2 and 3 the other way round, the compare from level 3 into level 4 ran 600 um along the channel and was the worst path. The plan had channels of 250 and 130 um and a band of about 110 um for an estimated 96,000 um² of band logic. The band's logic came out at about twice its estimate, so the band is about twice the planned height. Channels S and R were 82 um until run grt-33, and the last overflow of global routing lay in channel S and on the nets between S and R (run grt-32), so they take the height that the outline of run grt-34 adds. Taking that room from channel T instead left the tree's logic too little space (run grt-30).
 
 Rows and the east channel
 =========================
 
 Rows 1 to 6 start 160 um from the west edge of the core, so that a second vertical channel runs along the west side. Without it the nets near the west end of the rows had no legal way across them nearer than the east channel, and global routing overflowed there (runs grt-2 and grt-3); with it the overflow after five iterations fell by 60 % (run grt-7). What remains lies mostly over rows 1 and 2, because the recovery unit serves all four stream-state SRAMs and two of them face the band. Neither a wider gap between the macros of those rows (run grt-8) nor all four stream-state SRAMs around channel S with the schedule and gate list facing the band (run grt-9) reduced it, so the order of grt-7 stands. The east channel figures below are from before the west channel and shrink by its 160 um beside rows 1 to 6.
 
-Global routing has overflowed in every run so far (runs grt-7 to grt-28). The placer judges wire length as if the macros were not there, so it places the two ends of a net that crosses a row straight above each other, and the router crosses the macros instead of taking a detour of several hundred micrometres to a vertical channel. Runs are judged by the global routing probe (make grt-probe), which routes the tree's database for five iterations without layer adjustment and reads the router's total overflow. The south pins in the east window, a layer adjustment of 0.05 for global routing (the placer keeps 0.65 on Metal2 and 0.5 on Metal3, which makes it spread the cells more), and ties and leaf clock buffers placed by the pins they drive brought it from 17,729 (run grt-16) to 9,388 (run grt-28). Regions that held each unit to its channel during global placement put every crossing between units straight across the rows and cost 1.0 to 2.7 ns of setup (runs grt-10 to grt-15), and regions for the registers alone spread the logic between them across the rows (run grt-22), so the flow does not use them. Buffering each crossing net through the nearest street lengthened the wire by more than the streets relieved (run grt-21).
+Global routing has overflowed in every run so far (runs grt-7 to grt-34). The placer judges wire length as if the macros were not there, so it places the two ends of a net that crosses a row straight above each other, and the router crosses the macros instead of taking a detour of several hundred micrometres to a vertical channel. Runs are judged by the global routing probe (make grt-probe), which routes the tree's database for five iterations without layer adjustment and reads the router's total overflow. The south pins in the east window, a layer adjustment of 0.05 for global routing (the placer keeps 0.65 on Metal2 and 0.5 on Metal3, which makes it spread the cells more), and ties and leaf clock buffers placed by the pins they drive brought it from 17,729 (run grt-16) to 9,388 (run grt-28). The configuration port's bus then made most of what was left over the lower rows, and relaying it through channels S, R and T brought the figure to 2,395 (run grt-29). Regions that held each unit to its channel during global placement put every crossing between units straight across the rows and cost 1.0 to 2.7 ns of setup (runs grt-10 to grt-15), and regions for the registers alone spread the logic between them across the rows (run grt-22), so the flow does not use them. Buffering each crossing net through the nearest street lengthened the wire by more than the streets relieved (run grt-21).
 
 Apart from those changes, macros in a row stand 30 um apart, and the rows were first placed flush with the west core edge. The macros block Metal1 to Metal4, and Metal5 runs east to west, so a signal crosses a macro row only east of it or in the gaps between its macros. The widest row sets the narrowest part of the east channel, so the row of three tree levels stands at the top, where no signal has to cross it. The macro placement stops if any row leaves less than 120 um of east channel.
 
-.. list-table:: Row widths against a core of 2,067.84 um
+.. list-table:: Row widths against a core of 2,141.28 um
    :header-rows: 1
 
    * - Row
@@ -172,21 +172,21 @@ Apart from those changes, macros in a row stand 30 um apart, and the rows were f
    * - 7
      - three 256x48
      - 1,849.44
-     - 218.40
+     - 291.84
    * - 6
      - two 256x48, one 256x32
      - 1,669.60
-     - 398.24
+     - 471.68
    * - 5, 4, 3
      - two 256x64
      - 1,598.96
-     - 468.88
+     - 542.32
    * - 2, 1
      - two 2P 256x32
      - 1,435.66
-     - 632.18
+     - 705.62
 
-Beside row 6 the east channel carries all traffic between channel T and the rows below it: the header from the band to channel T (258 signals), the key and header fields from channel T to the rule stage (258), the leaf word to the banks (33), the configuration port's address, data and read data for channel T (about 150) and a few controls, about 700 signals in all (estimate). Metal2 and Metal4 give 2 x 398.24 / 0.48 = 1,659 vertical tracks there, so these signals use 42 % of them before the grid's via stacks take about 5 % more. Holding the use near 50 % needs about 336 um, which puts a floor of about 2,006 um under the core width. The gaps between macros add 125 tracks each, but those of rows 6 and 5 do not line up, so the estimate counts the east channel alone.
+Beside row 6 the east channel carries all traffic between channel T and the rows below it: the header from the band to channel T (258 signals), the key and header fields from channel T to the rule stage (258), the leaf word to the banks (33), the configuration port's address, data and read data for channel T (about 150) and a few controls, about 700 signals in all (estimate). Metal2 and Metal4 give 2 x 471.68 / 0.48 = 1,965 vertical tracks there, so these signals use 36 % of them before the grid's via stacks take about 5 % more. Holding the use near 50 % needs about 336 um, which puts a floor of about 2,006 um under the core width. The gaps between macros add 125 tracks each, but those of rows 6 and 5 do not line up, so the estimate counts the east channel alone.
 
 .. list-table:: East channel use beside each row (estimate)
    :header-rows: 1
@@ -197,30 +197,30 @@ Beside row 6 the east channel carries all traffic between channel T and the rows
      - Use
    * - Row 7
      - none
-     - 910
+     - 1,216
      - 0 %
    * - Row 6
      - about 700
-     - 1,659
-     - 42 %
+     - 1,965
+     - 36 %
    * - Row 5
      - about 700
-     - 1,954
-     - 36 %
+     - 2,260
+     - 31 %
    * - Rows 4 and 3
      - about 480
-     - 1,954
-     - 25 %
+     - 2,260
+     - 21 %
    * - Rows 2 and 1
      - about 530
-     - 2,634
-     - 20 %
+     - 2,940
+     - 18 %
 
 The header and the configuration port's traffic pass every row from the band up to channel T. Beside rows 4 and 3 they are joined by the first-match bundle from channel R to channel S (71 signals), and beside rows 2 and 1 by the decision on its way to the band (49) and the time-of-week and gate states on their way to channel S (about 70). The hop from the band to channel T (edge 1, transfer only) is the longest of the pipeline. It spans about 1.1 mm of height, plus the run out to the east channel and back, and its cycle holds no logic, so the whole 6.72 ns is left to the wire and its repeaters.
 
 The plan put the rule banks in row 7 and the three tree levels in row 3, between channels S and T. Beside that row passed all traffic between channel T and channels S and R and between the band and channel S, about 560 signals (estimate) that needed about 270 um. In run grt-2 (die 2,000.0 x 1,429.1 um) the row left 150 um, and the congestion report of global routing held 100,385 units of overflow, 92 % of it on tiles of zero capacity over the macro rows and 74,502 of it vertical. The rows were reordered after that run. Whether the new order routes is recorded in the run records.
 
-The south edge carries 389 signal pins. They stand east of the lowest macro row, from 1,607 to 2,063 um, one every 1.17 um (2.4 Metal2 tracks), below the street that the rows leave at their east ends. Spread over the whole edge, they put the port registers below the macros, and the key, the time and the verdict crossed the rows straight over the macros. With the pins in the east window the nets across the macro rows fell from 471, 502 and 574 to 373, 365 and 457 (the row pairs from south to north), global routing's overflow after five iterations from 17,729 to 11,456, and setup after the tree from -0.92 to -0.84 ns (runs grt-16 and grt-21). The west edge carries 56. The macros are flush with the west edge, so the west pins must lie where the band or a channel meets it. The band's window holds the 36 ring pins and 8 scan pins, 4.7 um apart (11 to 12 Metal3 tracks). Channel T holds ``scan_en``, ``test_mode`` and three scan chains' pins, and channels S and R one chain's pins each.
+The south edge carries 389 signal pins. They stand east of the lowest macro row, from 1,608 to 2,137 um, one every 1.36 um (2.8 Metal2 tracks), below the street that the rows leave at their east ends. Spread over the whole edge, they put the port registers below the macros, and the key, the time and the verdict crossed the rows straight over the macros. With the pins in the east window the nets across the macro rows fell from 471, 502 and 574 to 373, 365 and 457 (the row pairs from south to north), global routing's overflow after five iterations from 17,729 to 11,456, and setup after the tree from -0.92 to -0.84 ns (runs grt-16 and grt-21). The west edge carries 56. The macros are flush with the west edge, so the west pins must lie where the band or a channel meets it. The band's window holds the 36 ring pins and 8 scan pins, 4.7 um apart (11 to 12 Metal3 tracks). Channel T holds ``scan_en``, ``test_mode`` and three scan chains' pins, and channels S and R one chain's pins each.
 
 Macro timing
 ============

@@ -2,7 +2,7 @@
 Chabazite-CLS integration notes
 ==================================
 
-Chabazite-CLS is delivered as one hard block, ``chabazite``, of 2,070.4 x 1,479.4 um with its long edge south. It is placed with its south edge against the switch core, whose header, time and verdict interfaces meet its pins there in the core's own order. The register ring and the test ports enter from the west. Inside, the block uses Metal1 to Metal5 for signals and TopMetal1 for its supply, and TopMetal2 over it is the chip's. The base and the final revision share one outline and one pin placement, so the chip floorplan does not change between them. Behaviour at the ports is given in the Chabazite-CLS interface, and the floorplan, clock and grid derivations in Chabazite-CLS floorplan, clocking and power.
+Chabazite-CLS is delivered as one hard block, ``chabazite``, of 2,144.1 x 1,532.1 um with its long edge south. It is placed with its south edge against the switch core, whose header, time and verdict interfaces meet its pins there in the core's own order. The register ring and the test ports enter from the west. Inside, the block uses Metal1 to Metal5 for signals and TopMetal1 for its supply, and TopMetal2 over it is the chip's. The base and the final revision share one outline and one pin placement, so the chip floorplan does not change between them. Behaviour at the ports is given in the Chabazite-CLS interface, and the floorplan, clock and grid derivations in Chabazite-CLS floorplan, clocking and power.
 
 Views
 =====
@@ -43,12 +43,12 @@ The fast corner pairs the standard cells at -40 C with the SRAMs at -55 C, becau
 Pins
 ====
 
-The pin order file, flow/pin_order.cfg, is the source of truth for the order and the edge of every signal pin. The floorplan stage places the pins from it, and the LEF abstract gives the positions that result. The south edge carries, west to east, ``core_clk``, ``core_rst_n``, ``hdr_valid``, ``hdr_ready``, ``hdr_data``, ``ptp_time``, ``verdict_valid`` and ``verdict_data``, 389 pins in the order of the switch core's interface definition. They occupy the east part of the edge, from 1,607 um to 2,063 um, 1.17 um apart. The west edge carries 56 pins, the ring ports beside the south band and the test ports beside channel T. Pins on the south edge are on Metal2 and pins on the west edge on Metal3. The final revision is built from the same file, and its sign-off holds its pins, pin order and outline to the base.
+The pin order file, flow/pin_order.cfg, is the source of truth for the order and the edge of every signal pin. The floorplan stage places the pins from it, and the LEF abstract gives the positions that result. The south edge carries, west to east, ``core_clk``, ``core_rst_n``, ``hdr_valid``, ``hdr_ready``, ``hdr_data``, ``ptp_time``, ``verdict_valid`` and ``verdict_data``, 389 pins in the order of the switch core's interface definition. They occupy the east part of the edge, from 1,608 um to 2,137 um, 1.36 um apart. The west edge carries 56 pins, the ring ports beside the south band and the test ports beside channel T. Pins on the south edge are on Metal2 and pins on the west edge on Metal3. The final revision is built from the same file, and its sign-off holds its pins, pin order and outline to the base.
 
 Supply
 ======
 
-The block's VDD and VSS pins are its TopMetal1 straps. They are 4 um wide and run the full core height, VDD every 150 um and VSS offset from it by 75 um. The chip's TopMetal2 straps cross them and connect with TopVia2 at every crossing of the same net. The block's drop analysis places its feed points at these crossings and assumes TopMetal2 straps of each net every 150 um, about 140 feeds per net carrying some 0.7 mA each (estimate). The block's own share holds for feed pitches up to about 1,430 um (estimate), so the chip's grid can be chosen for the chip's share alone. The chip must not route on TopMetal1 over the block.
+The block's VDD and VSS pins are its TopMetal1 straps. They are 4 um wide and run the full core height, VDD every 150 um and VSS offset from it by 75 um. The chip's TopMetal2 straps cross them and connect with TopVia2 at every crossing of the same net. The block's drop analysis places its feed points at these crossings and assumes TopMetal2 straps of each net every 150 um, 150 feeds on VDD and 140 on VSS carrying some 0.7 mA each (estimate). The block's own share holds for feed pitches up to about 1,430 um (estimate), so the chip's grid can be chosen for the chip's share alone. The chip must not route on TopMetal1 over the block.
 
 The specification's limit is a static drop of 3 % on each rail, and the drops of block and chip add. The block takes 1 % (12 mV at 1.2 V) from its TopMetal1 pins to its farthest cell or macro pin, and the chip takes 2 % (24 mV) from its supply to the crossings. The block's estimate is about 1.3 mV at an estimated workload power of 91 to 109 mW (Chabazite-CLS floorplan, clocking and power, section Power grid). The measured power and drop will be taken from the block's sign-off run in the run records. The limit in the block's sign-off configuration is the specification's 3 %, so the 1 % share is checked against the recorded drop figure, not by the sign-off verdict.
 

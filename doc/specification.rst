@@ -383,9 +383,9 @@ Clocking
 
 The clocks are asynchronous. Crossings are bounded by a maximum delay of one ``core_clk`` period.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, on the register banks that load at most once a slot: the header register at the pins, the key registers, the tree nodes in flops, the rule stage's request and first-match registers, the configuration registers and the gate control list's active set. Their test enable is ``test_mode``. The header register loads only at an accept and holds the header until the next accept, so that the key register of channel T still finds it there at edge 1.
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, on the register banks that load at most once a slot: the header register at the pins, the key registers, the tree nodes in flops, the rule stage's request and first-match registers, the configuration registers and the gate control list's active set. Their test enable is ``test_mode``, and for a bank with a reset ``test_mode`` or the domain's reset, so that the bank takes its reset value at every edge of the reset. The reset enters at the gate's own pin and not through the load decode, which is the later path. The header register loads only at an accept and holds the header until the next accept, so that the key register of channel T still finds it there at edge 1.
 
-The register banks of the sequence-recovery unit are enable flops, not clock-gated, although they load at most once a slot. These are the copy of the match bundle, the schedule request and word, the side and counter read requests, the SRAM read-word registers, the port B address and data registers, the sequence-number neighbours and the ager pointer. The configuration port's acknowledge holding registers are enable flops as well. All of them load from registers that update at the same edge. In zero-delay simulation (Verilator, and gate-level simulation with the kit's cell models) a gated clock rises after those registers have updated, so a gated bank in their place would capture the next value.
+The register banks of the sequence-recovery unit are enable flops, not clock-gated, although they load at most once a slot. These are the copy of the match bundle, the schedule request and word, the side and counter read requests, the SRAM read-word registers, the port B address and data registers, the sequence-number neighbours and the ager pointer. The configuration port's acknowledge holding registers and the maintenance relays' registers are enable flops as well. All of them load from registers that update at the same edge. In zero-delay simulation (Verilator, and gate-level simulation with the kit's cell models) a gated clock rises after those registers have updated, so a gated bank in their place would capture the next value.
 
 SRAM clock branch
 -----------------

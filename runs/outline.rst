@@ -1,30 +1,37 @@
 Outline for the base and the final revision
 ===========================================
 
-The outline is set from the cell area measured after the clock tree and its repair in run grt-16 (flow of commit 9eae9be with the port clock balance), the last stage that every run reached. Utilization here is the plan's definition: placed standard-cell area, tap and tie cells included, over the core area less the macro footprints.
+The outline is set from run grt-32, the first with the maintenance relays and the balanced clock tree, and checked on run grt-34, the first in the new outline. Utilization here is the plan's definition: placed standard-cell area, tap and tie cells included, over the core area less the macro footprints (make utilization, flow/utilization.tcl, on the database after the tree and hold repair).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - base cell area after the tree and hold repair (grt-16, from the database)
-     - 803,924 um2
+   * - base cell area after the tree and hold repair in the old outline (grt-32)
+     - 895,878 um2, 52.7 % of the old core (2,067.84 x 1,474.20 um)
+   * - floorplan-stage cell area and flops of the same run
+     - 656,789 um2, 6,928 flops
+   * - growth from the scan netlist to the repaired tree (grt-32)
+     - 18.3 %, with 4 points added for the repair at routing
+   * - placed area that the floorplan script assumes
+     - 926,239 um2
    * - macro area, 16 SRAMs
      - 1,347,888 um2
-   * - core of the repository's outline (die 2,070.4 x 1,479.4 um)
-     - 2,067.84 x 1,474.20 um, 3,048,410 um2
-   * - base utilization in that core
-     - 47.3 %
-   * - final revision, estimate: the base grown by 2,500 of about 30,500 cells (8.2 %)
-     - 869,819 um2
-   * - final utilization in that core, estimate
-     - 51.2 %
-   * - core that gives the final revision 52 % at 1.4:1
-     - 2,056.4 x 1,468.9 um (3,020,618 um2), where the base is at 48.1 %
+   * - core of the new outline (die 2,144.1 x 1,532.1 um)
+     - 2,141.28 x 1,527.12 um, 3,269,992 um2
+   * - base cell area after the tree and hold repair in the new outline (grt-34)
+     - 875,463 um2, 45.5 %
+   * - base with the assumed routing repair
+     - 926,239 um2, 48.2 %
+   * - final revision, estimate: that base grown by 2,500 of about 30,500 cells (8.2 %)
+     - 1,002,190 um2, 52.1 %
 
-The final revision's meters are not built, so its area is an estimate, scaled from the base's measured area per cell. Detailed routing has not run, and its repair will add to both figures.
+The final revision's meters are not built, so its area is an estimate, scaled from the base's measured area per cell. Detailed routing has not run, so the repair at routing is the assumed 4 points, not a measurement. After the tree alone the final revision would stand at 49.3 % (estimate).
 
-The row stack fits both cores. In the repository's core it takes 868.0 um of macros, channels of 190 um (T), 82 um (R) and 82 um (S), three back-to-back gaps of 10 um and a band of about 222 um. The smaller core would take 5.3 um from the band, which leaves it above its 180 um floor.
+The row stack fits the core: 867.84 um of macros, channels of 189.58 um (T), 104.24 um (R) and 104.95 um (S), three back-to-back gaps of 29.93 um in all and a band of 230.58 um, above its 180 um floor. The outline is fixed at RTL freeze, which has not been declared.
 
-The repository keeps the larger outline for now, 0.8 points below the final revision's 52 %, because global routing does not yet converge in it (runs grt-7 to grt-16) and a smaller core would take routing room from the vertical channels. The outline is fixed at RTL freeze, which has not been declared.
+Earlier outline
+---------------
+
+Runs grt-3 to grt-33 used a die of 2,070.4 x 1,479.4 um, set from run grt-3's growth of 28 % on an area measured before the configuration port's relays and the clock balance. In run grt-16 it gave the base 47.3 % after the tree and the final revision 51.2 % by estimate. The relays (about 450 flops) and their repair, and the balance buffers of the clock tree, took the base to 52.7 % in grt-32, and placement in that outline failed check-place's bar before the tree (44.7 % against 38.3 to 43.5 %).

@@ -33,3 +33,9 @@ grt-25,9eae9be RTL; flow of 7ad2a51,global routing (stopped in the router's non-
 grt-26,9eae9be RTL; flow of 3538fd1,clock tree (global routing probe),-0.83,-18.5,0.03,12805 after 5 iterations (probe total),none,776889,not counted,leaf clock buffers at the centre of their sinks; check-clock passes
 grt-27,9eae9be RTL; flow of 3538fd1 with the rule stage's registers held to channel R,clock tree (global routing probe),-1.69,-147.8,0.03,23406 after 5 iterations (probe total),none,not read,not counted,nets across rows 5 and 6 rose from 482 to 1064; dropped
 grt-28,9eae9be RTL; flow of 250be7c,clock tree (global routing probe),-1.01,-58.0,0.03,9388 after 5 iterations (probe total),none,783487,not counted,placer reads 0.65/0.5 again and global routing sets 0.05 in its own hook; check-clock passes; 1652 hold buffers
+grt-29,3c02c31 RTL without the gate list fix; flow of 7683a01,clock tree (global routing probe),-1.61,-450.6,0.03,2395 after 5 iterations and 80 after 40 (probe total),none,832980,not counted,maintenance bus relayed through channels S R and T; 2139 hold buffers
+grt-30,as grt-29 with channels S and R at 110 um and T at 150 um,clock tree (global routing probe),-5.35,-931.7,0.03,34350 after 5 iterations (probe total),none,817472,not counted,dropped: channel T's logic spread over the rows
+grt-31,3c02c31,global routing (ended with GRT-0116 after 45 min),-1.61,-428.7,-0.02,2354 after 5 iterations (probe total); 1230 in the flow's own global routing after 62 rounds with non-default rules,none,838041,not counted,flow's global routing took the clock rules off one net at a time
+grt-32,4730e97,clock tree (global routing probe),-1.37,-293.1,0.03,2037 after 5 iterations (probe total),none,838681,not counted,clock leaves balanced (3276 buffers); SRAM rows offset by row; reset on the clock gates' test-enable; 1465 hold buffers
+grt-33,4730e97 with the tree builder's dummy loads left on balanced leaves,clock tree (global routing probe),-1.31,-237.0,0.03,1847 after 5 iterations (probe total),none,899099 (utilization script),not counted,leaves with a dummy load were skipped by the balance before; 1196 hold buffers; 52.9 % in the old outline
+grt-34,8289e19,global routing (flow's own: 100 rounds with 0.05 adjustment and the clock rules off; ended with GRT-0116),-0.90,-204.0,0.03,104 after 71 rounds of the flow's global routing; 2064 after 5 iterations (probe total),none,875463 (utilization script),not counted,outline 2144.1 x 1532.1 um with S and R at 105 um; 45.5 % after the tree; 1291 hold buffers; check-clock passes (offset 0.307 ns)

@@ -2,29 +2,29 @@
 
 Chabazite-CLS is the time-aware stream classifier of an industrial TSN firewall. It takes one parsed frame header every five cycles of a 148.8 MHz clock, walks four decision trees over the header key, prefix-matches up to four candidate rules per tree, applies the first matching rule's time-of-week window, stream gate and frame size limit, runs 802.1CB vector sequence recovery for the rule's stream, and returns a 48-bit verdict 23 cycles after the header was accepted. Software programs it over the chip's register ring. The block is hardened flat on IHP SG13G2 with 16 SRAM macros, in a base and a final revision that share one outline and one pin placement.
 
-![Placed block after the clock tree, run grt-21](runs/grt-21.png)
+![Placed block after the clock tree, run grt-34](runs/grt-34.png)
 
-The picture is the placed and clock-tree database of run grt-21, the first with the south pins in the east window: the three tree levels at the top, then level 3, level 2 and the leaf table, the rule banks, the schedule and gate list, and the stream-state SRAMs above the port band, with vertical channels west and east of the lower rows.
+The picture is the placed and clock-tree database of run grt-34, in the outline of 2,144.1 x 1,532.1 um: the three tree levels at the top, then level 3, level 2 and the leaf table, the rule banks, the schedule and gate list, and the stream-state SRAMs above the port band, with vertical channels west and east of the lower rows.
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-28 (commit 250be7c). The run records are in runs/, with the table of all runs in runs/runs.csv.
+Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-34 (commit 8289e19), with soft blockages added in channel S whose run had not finished when this was written. The run records are in runs/, with the table of all runs in runs/runs.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Logic cells, base | about 30,500 (estimate) | 25,634 before scan, tree and repair | synth-rtl-1 |
 | Header interval | 5 cycles | 5.00 | bench-rtl-3 |
 | Verdict latency | 25 cycles or less | 23 | bench-rtl-3 |
-| Testbench | every run passes | 11 of 11 on the RTL, and on the synthesized netlist from three random starts and from all ones | bench-rtl-3; gatesim on the RTL of commit 9eae9be |
-| Mutants | signoff's bars | 30 of 30 caught, 19 of 20 in control logic | testbench of commit 3478e85 (bench-rtl-3 had 2 survivors) |
+| Testbench | every run passes | 11 of 11 on the RTL of commit 4730e97; the synthesized netlist passed from three random starts and from all ones on the RTL of commit 9eae9be and was not run again | bench-rtl-3 |
+| Mutants | signoff's bars | met; one survivor in control logic (the channel T relay's served flag) | testbench and RTL of commit 4730e97 |
 | Coverage, lines and branches | 90 % | 99.6 % and 99.1 % | testbench of commit 3478e85 |
-| Core clock, slow corner with OCV | 6.72 ns | setup WNS -1.01 ns, TNS -58.0 ns after the tree, placement parasitics, flow constraints | grt-28 |
-| Hold, after the flow's repair | 0 ns | +0.03 ns with 1,652 hold buffers (flow's own figure, both corners loaded) | grt-28 |
-| Global routing overflow | none | 9,388 after 5 iterations, total of the router's final table (make grt-probe); earlier sums of the congestion report were cut at 20,000 edges | grt-28 |
-| Utilization, cells over core less macros | about 48 % base, 52 % final | 47.3 % base after the tree and hold repair; 51.2 % final (estimate) | grt-16, outline |
-| Aspect ratio | near 1.4:1, long edge south | 1.40:1 (check-place) | place-4 |
-| SRAM clock offset | about 0.5 ns | 0.410 ns (check-clock) | grt-28 |
-| Port register clock arrival | within 0.25 ns of the mean | 3.708 to 3.994 ns against 3.844 ns (check-clock passes) | grt-28 |
+| Core clock, slow corner with OCV | 6.72 ns | setup WNS -0.90 ns, TNS -204.0 ns after the tree, placement parasitics, flow constraints | grt-34 |
+| Hold, after the flow's repair | 0 ns | +0.03 ns with 1,291 hold buffers (flow's own figure, both corners loaded) | grt-34 |
+| Global routing overflow | none | 104 after 71 rounds of the flow's global routing (make grt), which then stops; 2,064 after 5 iterations by make grt-probe | grt-34 |
+| Utilization, cells over core less macros | about 48 % base, 52 % final | 45.5 % base after the tree and hold repair; 48.2 % base and 52.1 % final with the assumed repair at routing (estimate) | grt-34, outline |
+| Aspect ratio | near 1.4:1, long edge south | 1.399:1 (check-place) | grt-34 |
+| SRAM clock offset | about 0.5 ns | 0.307 ns (check-clock, 0.50 +- 0.20) | grt-34 |
+| Port register clock arrival | within 0.25 ns of the mean | 4.185 to 4.298 ns against 4.184 ns (check-clock passes) | grt-34 |
 | Static IR drop | 3 % per rail | not yet analysed | |
 
 ## Status
@@ -34,18 +34,19 @@ The design is not signed off. A whole `signoff run --record` on commit 4182e9f e
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
-- RTL of every unit at full size with `TREE_DEPTH` 7. All eleven testbench runs pass on the RTL and on the synthesized netlist; mutants and coverage meet signoff's bars and run in CI.
+- RTL of every unit at full size with `TREE_DEPTH` 7. All eleven testbench runs pass on the RTL, and passed on the synthesized netlist of commit 9eae9be; mutants and coverage meet signoff's bars and run in CI.
 - Four-state check (`make xprop`) and scan shift simulation (`make scan-shift`, on the placement of run place-4) with their failing cases.
+- The configuration port's maintenance bus is relayed through channels S, R and T, and the gate control list holds its stepper until a time step is detected (a fault found when the ring accesses moved; the ptp run covers it).
 - Flow through placement and the clock tree with the designed floorplan, pin order, macro grid, scan chains, SRAM clock branch and port register clock balance; floorplan, scan and clock targets pass on the placed database.
 - signoff's power feed points are checked against the block's grid (`make power-sources-check`, with its failing case).
 
 Open:
-- Global routing overflows in every run: 9,388 after five iterations in run grt-28, most of it vertical over the macro rows. Signals can cross a macro row only beside it or between its macros, and the router crosses the macros instead of taking a detour of several hundred micrometres. The changes of runs grt-21 to grt-28 brought the overflow of the same measure down from 17,729 (run grt-16): the south pins stand in the east window under the street beside the rows, global routing sets a layer adjustment of 0.05 while the placer keeps 0.65 on Metal2 and 0.5 on Metal3 (with those in global routing too, grt-16's placement had 163,488), and ties and leaf clock buffers are placed by the pins they drive. Buffering every crossing net through a street, and holding the tree's and the rule stage's registers to their channels, made it worse (runs grt-21, grt-22). The rule stage's matchers still stand in channel T, so the banks' words cross two rows, and the configuration port's buses run along the channels from the west street. Detailed routing, GDS and the whole sign-off wait for a routable placement.
-- Setup misses by 1.01 ns after the tree (run grt-28); the placer settings that relieve routing cost 0.18 ns against run grt-26. A tree-level change that drives the SRAM enable from a register and passes both children to the next level was tried outside the repository and removed the level paths in one run, but moved the worst path to the leaf table's address and left a new mutant survivor, so it is not in.
-- The outline gives the final revision 51.2 % by estimate, 0.8 points under its 52 % (runs/outline.rst); it is kept while routing is open.
-- RTL freeze is not declared, because the routed runs may still call for RTL changes.
+- Global routing still overflows: 104 units after 71 rounds of the flow's global routing in run grt-34, horizontal in channel S at its west mouth and beside the gaps between the macros of rows 3 and 2. Relaying the configuration port's bus through channels S, R and T (run grt-29) and the outline derived from the measured area, which gave S and R 105 um (run grt-34), brought it there from 9,388 (run grt-28, five rounds of the probe). Soft blockages at those places in channel S are in the flow; their run had not finished when this was written. Detailed routing, GDS and the whole sign-off wait for global routing without overflow.
+- Setup misses by 0.90 ns after the tree (run grt-34). In run grt-32 the worst paths were the rule stage's first-match merge, each tree level's compare into the next level's SRAM enable and address, and the time and gate dividers; grt-34's paths were not read. The clock balance takes 2,100 to 3,700 buffers (runs grt-32 to grt-34).
+- RTL freeze is not declared, because the routed runs may still call for RTL changes. The outline is fixed at RTL freeze.
 - The final revision (meters) is specified with its test plan but not built.
-- The surviving mutant (the tree key register's clock gate held open) is equivalent at the ports and is listed, not tested.
+- The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. The earlier survivor (the tree key register's clock gate held open) went with the reset's move to the gates' test-enable.
+- The gate-level testbench (signoff's gatesim) has not been run on the RTL since commit 9eae9be.
 
 ## Use
 
