@@ -40,6 +40,7 @@ foreach {role master pattern} $floorplan::roles {
 
 # rows, west to east from the west channel
 set row_extent {}
+set row_gaps {}
 foreach {row orient roles below} $floorplan::rows {
   set y [dict get $floorplan::row_y $row]
   set x [expr {$core_llx + [floorplan::row_west $row]}]
@@ -54,6 +55,9 @@ foreach {row orient roles below} $floorplan::rows {
     $inst setPlacementStatus FIRM
     odb::dbBox_create $inst [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
       [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]
+    if {$east > [expr {$core_llx + [floorplan::row_west $row]}]} {
+      dict lappend row_gaps $row [list $east $x]
+    }
     set east [expr {$x + $width}]
     set x [expr {$core_llx + [floorplan::snap [expr {$east + $floorplan::macro_spacing - $core_llx}] $floorplan::site_width ceil]}]
     puts [format "macro_place: row %d %s %-15s %s at (%.2f, %.2f)" $row $orient $role [$inst getName] \
@@ -110,4 +114,22 @@ foreach {upper lower} {7 6 5 4 3 2} {
   set region [list [expr {$east_low - $mouth_depth}] [expr {$lower_top + $halo_y}] [expr {$east_high + $halo_x}] [expr {$upper_y - $halo_y}]]
   create_blockage -region $region -max_density $mouth_density
   puts [format "macro_place: mouth blockage rows %d/%d {%.1f %.1f %.1f %.1f} at %d%%" $upper $lower {*}$region $mouth_density]
+}
+
+# Channel S also gets soft blockages where it opens into the west street and beside the
+# gaps between the macros of rows 3 and 2, where its nets turn to cross the rows. Global
+# routing's last overflow lay there, horizontal in the channel (run grt-34).
+set upper_y [dict get $floorplan::row_y 3]
+set lower_top [expr {[dict get $floorplan::row_y 2] + [floorplan::row_height_of [dict get $floorplan::row_roles 2]]}]
+set west_x [expr {$core_llx + [floorplan::row_west 2]}]
+set regions [list [list [expr {$west_x - $halo_x}] [expr {$lower_top + $halo_y}] [expr {$west_x + $mouth_depth}] [expr {$upper_y - $halo_y}]]]
+foreach row {3 2} {
+  foreach gap [dict get $row_gaps $row] {
+    lassign $gap gap_low gap_high
+    lappend regions [list [expr {$gap_low - $mouth_depth / 2}] [expr {$lower_top + $halo_y}] [expr {$gap_high + $mouth_depth / 2}] [expr {$upper_y - $halo_y}]]
+  }
+}
+foreach region $regions {
+  create_blockage -region $region -max_density $mouth_density
+  puts [format "macro_place: channel S blockage {%.1f %.1f %.1f %.1f} at %d%%" {*}$region $mouth_density]
 }

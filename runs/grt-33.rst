@@ -1,5 +1,5 @@
-grt-33 and grt-34: dummy loads in the clock balance, outline from the measured area
-==================================================================================
+grt-33 to grt-35: dummy loads in the clock balance, outline from the measured area, channel S blockages
+=======================================================================================================
 
 Both runs start from the RTL of commit 4730e97 (the relayed maintenance bus, the gate list fix and the reset on the clock gates' test-enable). Timing figures are the flow's own after the repair that follows the tree (slow corner, placement parasitics).
 
@@ -59,3 +59,14 @@ Not done
 Detailed routing was not started, because global routing still overflows and setup misses by 0.90 ns. Whether the detailed router clears 104 units of overflow is not known.
 
 .. image:: grt-34.png
+
+Blockages in channel S (grt-35)
+-------------------------------
+
+flow/macro_place.tcl now also puts 40 % soft blockages in channel S at its west mouth and 30 um either side of the gaps between the macros of rows 3 and 2, where grt-34's last overflow lay. Everything else is as in grt-34. The flow's global routing stopped after 73 rounds at 48 units, still horizontal at the same two places::
+
+    Total          2156597        670980           31.11%             5 /  3 / 48
+
+Setup after the tree came out at -1.70 ns (TNS -258.8 ns, 1,414 hold buffers, utilization 45.9 %). The worst paths run from the rule banks' word-select registers, clocked at 4.50 ns, to the first-match registers, clocked at 3.37 ns. The clock balance delays those registers' leaf but only raises early leaves to the upper quartile of the arrivals (3.75 ns on average in this run), so late registers behind clock gates keep up to 1.1 ns of skew to them. Whether the blockages or the placement's variation between runs moved the first-match registers was not separated. check-clock was not run on grt-35.
+
+.. image:: grt-35.png

@@ -39,3 +39,4 @@ grt-31,3c02c31,global routing (ended with GRT-0116 after 45 min),-1.61,-428.7,-0
 grt-32,4730e97,clock tree (global routing probe),-1.37,-293.1,0.03,2037 after 5 iterations (probe total),none,838681,not counted,clock leaves balanced (3276 buffers); SRAM rows offset by row; reset on the clock gates' test-enable; 1465 hold buffers
 grt-33,4730e97 with the tree builder's dummy loads left on balanced leaves,clock tree (global routing probe),-1.31,-237.0,0.03,1847 after 5 iterations (probe total),none,899099 (utilization script),not counted,leaves with a dummy load were skipped by the balance before; 1196 hold buffers; 52.9 % in the old outline
 grt-34,8289e19,global routing (flow's own: 100 rounds with 0.05 adjustment and the clock rules off; ended with GRT-0116),-0.90,-204.0,0.03,104 after 71 rounds of the flow's global routing; 2064 after 5 iterations (probe total),none,875463 (utilization script),not counted,outline 2144.1 x 1532.1 um with S and R at 105 um; 45.5 % after the tree; 1291 hold buffers; check-clock passes (offset 0.307 ns)
+grt-35,8289e19 with soft blockages in channel S (flow/macro_place.tcl),global routing (flow's own; ended with GRT-0116),-1.70,-258.8,0.03,48 after 73 rounds of the flow's global routing,none,882241 (utilization script),not counted,west mouth and macro gaps of channel S at 40 %; worst paths from late rule-bank registers (4.50 ns) to first-match registers (3.37 ns); 1414 hold buffers; 45.9 %

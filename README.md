@@ -2,25 +2,25 @@
 
 Chabazite-CLS is the time-aware stream classifier of an industrial TSN firewall. It takes one parsed frame header every five cycles of a 148.8 MHz clock, walks four decision trees over the header key, prefix-matches up to four candidate rules per tree, applies the first matching rule's time-of-week window, stream gate and frame size limit, runs 802.1CB vector sequence recovery for the rule's stream, and returns a 48-bit verdict 23 cycles after the header was accepted. Software programs it over the chip's register ring. The block is hardened flat on IHP SG13G2 with 16 SRAM macros, in a base and a final revision that share one outline and one pin placement.
 
-![Placed block after the clock tree, run grt-34](runs/grt-34.png)
+![Placed block after the clock tree, run grt-35](runs/grt-35.png)
 
-The picture is the placed and clock-tree database of run grt-34, in the outline of 2,144.1 x 1,532.1 um: the three tree levels at the top, then level 3, level 2 and the leaf table, the rule banks, the schedule and gate list, and the stream-state SRAMs above the port band, with vertical channels west and east of the lower rows.
+The picture is the placed and clock-tree database of run grt-35, in the outline of 2,144.1 x 1,532.1 um: the three tree levels at the top, then level 3, level 2 and the leaf table, the rule banks, the schedule and gate list, and the stream-state SRAMs above the port band, with vertical channels west and east of the lower rows.
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-34 (commit 8289e19), with soft blockages added in channel S whose run had not finished when this was written. The run records are in runs/, with the table of all runs in runs/runs.csv.
+Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-35 (commit 8289e19 with the soft blockages of channel S that the next commit adds). The run records are in runs/, with the table of all runs in runs/runs.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Logic cells, base | about 30,500 (estimate) | 25,634 before scan, tree and repair | synth-rtl-1 |
 | Header interval | 5 cycles | 5.00 | bench-rtl-3 |
 | Verdict latency | 25 cycles or less | 23 | bench-rtl-3 |
-| Testbench | every run passes | 11 of 11 on the RTL of commit 4730e97; the synthesized netlist passed from three random starts and from all ones on the RTL of commit 9eae9be and was not run again | bench-rtl-3 |
+| Testbench | every run passes | 11 of 11 on the RTL of commit 4730e97, and on the synthesized netlist of commit 41c8b80's RTL (signoff gatesim, 11 of 12 items, the final netlist open) | bench-rtl-3; gatesim |
 | Mutants | signoff's bars | met; one survivor in control logic (the channel T relay's served flag) | testbench and RTL of commit 4730e97 |
 | Coverage, lines and branches | 90 % | 99.6 % and 99.1 % | testbench of commit 3478e85 |
-| Core clock, slow corner with OCV | 6.72 ns | setup WNS -0.90 ns, TNS -204.0 ns after the tree, placement parasitics, flow constraints | grt-34 |
-| Hold, after the flow's repair | 0 ns | +0.03 ns with 1,291 hold buffers (flow's own figure, both corners loaded) | grt-34 |
-| Global routing overflow | none | 104 after 71 rounds of the flow's global routing (make grt), which then stops; 2,064 after 5 iterations by make grt-probe | grt-34 |
+| Core clock, slow corner with OCV | 6.72 ns | setup WNS -1.70 ns, TNS -258.8 ns after the tree, placement parasitics, flow constraints; -0.90 ns in grt-34 without the channel S blockages | grt-35 |
+| Hold, after the flow's repair | 0 ns | +0.03 ns with 1,414 hold buffers (flow's own figure, both corners loaded) | grt-35 |
+| Global routing overflow | none | 48 after 73 rounds of the flow's global routing (make grt), which then stops; 104 in grt-34 | grt-35 |
 | Utilization, cells over core less macros | about 48 % base, 52 % final | 45.5 % base after the tree and hold repair; 48.2 % base and 52.1 % final with the assumed repair at routing (estimate) | grt-34, outline |
 | Aspect ratio | near 1.4:1, long edge south | 1.399:1 (check-place) | grt-34 |
 | SRAM clock offset | about 0.5 ns | 0.307 ns (check-clock, 0.50 +- 0.20) | grt-34 |
@@ -34,19 +34,19 @@ The design is not signed off. A whole `signoff run --record` on commit 4182e9f e
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
-- RTL of every unit at full size with `TREE_DEPTH` 7. All eleven testbench runs pass on the RTL, and passed on the synthesized netlist of commit 9eae9be; mutants and coverage meet signoff's bars and run in CI.
+- RTL of every unit at full size with `TREE_DEPTH` 7. All eleven testbench runs pass on the RTL and on the synthesized netlist (gatesim on the RTL of commit 41c8b80); mutants and coverage meet signoff's bars and run in CI.
 - Four-state check (`make xprop`) and scan shift simulation (`make scan-shift`, on the placement of run place-4) with their failing cases.
 - The configuration port's maintenance bus is relayed through channels S, R and T, and the gate control list holds its stepper until a time step is detected (a fault found when the ring accesses moved; the ptp run covers it).
 - Flow through placement and the clock tree with the designed floorplan, pin order, macro grid, scan chains, SRAM clock branch and port register clock balance; floorplan, scan and clock targets pass on the placed database.
 - signoff's power feed points are checked against the block's grid (`make power-sources-check`, with its failing case).
 
 Open:
-- Global routing still overflows: 104 units after 71 rounds of the flow's global routing in run grt-34, horizontal in channel S at its west mouth and beside the gaps between the macros of rows 3 and 2. Relaying the configuration port's bus through channels S, R and T (run grt-29) and the outline derived from the measured area, which gave S and R 105 um (run grt-34), brought it there from 9,388 (run grt-28, five rounds of the probe). Soft blockages at those places in channel S are in the flow; their run had not finished when this was written. Detailed routing, GDS and the whole sign-off wait for global routing without overflow.
-- Setup misses by 0.90 ns after the tree (run grt-34). In run grt-32 the worst paths were the rule stage's first-match merge, each tree level's compare into the next level's SRAM enable and address, and the time and gate dividers; grt-34's paths were not read. The clock balance takes 2,100 to 3,700 buffers (runs grt-32 to grt-34).
+- Global routing still overflows: 48 units after 73 rounds of the flow's global routing in run grt-35, horizontal in channel S at its west mouth and beside the gaps between the macros of rows 3 and 2. Relaying the configuration port's bus through channels S, R and T (run grt-29), the outline derived from the measured area, which gave S and R 105 um (run grt-34, 104 units), and soft blockages at those two places (run grt-35) brought it there from 9,388 (run grt-28, five rounds of the probe). Detailed routing, GDS and the whole sign-off wait for global routing without overflow.
+- Setup misses by 1.70 ns after the tree (run grt-35; 0.90 ns in grt-34). The worst paths of grt-35 run from the rule banks' word-select registers, clocked late behind their gates (4.50 ns), to the first-match registers (3.37 ns): the clock balance raises early leaves only to the upper quartile of the arrivals and leaves the late tail. In run grt-32 the next worst were each tree level's compare into the next level's SRAM enable and address, and the time and gate dividers. The clock balance takes 2,100 to 3,700 buffers (runs grt-32 to grt-34).
 - RTL freeze is not declared, because the routed runs may still call for RTL changes. The outline is fixed at RTL freeze.
 - The final revision (meters) is specified with its test plan but not built.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. The earlier survivor (the tree key register's clock gate held open) went with the reset's move to the gates' test-enable.
-- The gate-level testbench (signoff's gatesim) has not been run on the RTL since commit 9eae9be.
+- The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
 
 ## Use
 
