@@ -8,7 +8,7 @@ The picture is the placed and clock-tree database of run grt-35, in the outline 
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-35 (commit 8289e19 with the soft blockages of channel S that the next commit adds). The run records are in runs/, with the table of all runs in runs/runs.csv.
+Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-35 (commit 5bdd975). The run records are in runs/, with the table of all runs in runs/runs.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ The design is not signed off. A whole `signoff run --record` on commit 4182e9f e
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
-- RTL of every unit at full size with `TREE_DEPTH` 7. All eleven testbench runs pass on the RTL and on the synthesized netlist (gatesim on the RTL of commit 41c8b80); mutants and coverage meet signoff's bars and run in CI.
+- RTL of every unit at full size with `TREE_DEPTH` 7. All eleven testbench runs pass on the RTL and on the synthesized netlist (gatesim on the RTL of commit 41c8b80, unchanged since); mutants and coverage meet signoff's bars and run in CI.
 - Four-state check (`make xprop`) and scan shift simulation (`make scan-shift`, on the placement of run place-4) with their failing cases.
 - The configuration port's maintenance bus is relayed through channels S, R and T, and the gate control list holds its stepper until a time step is detected (a fault found when the ring accesses moved; the ptp run covers it).
 - Flow through placement and the clock tree with the designed floorplan, pin order, macro grid, scan chains, SRAM clock branch and port register clock balance; floorplan, scan and clock targets pass on the placed database.
