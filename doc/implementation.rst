@@ -160,7 +160,7 @@ Rows 1 to 6 start 160 um from the west edge of the core, so that a second vertic
 
 Global routing has overflowed in every run so far (runs grt-7 to grt-34). The placer judges wire length as if the macros were not there, so it places the two ends of a net that crosses a row straight above each other, and the router crosses the macros instead of taking a detour of several hundred micrometres to a vertical channel. Runs are judged by the global routing probe (make grt-probe), which routes the tree's database for five iterations without layer adjustment and reads the router's total overflow. The south pins in the east window, a layer adjustment of 0.05 for global routing (the placer keeps 0.65 on Metal2 and 0.5 on Metal3, which makes it spread the cells more), and ties and leaf clock buffers placed by the pins they drive brought it from 17,729 (run grt-16) to 9,388 (run grt-28). The configuration port's bus then made most of what was left over the lower rows, and relaying it through channels S, R and T brought the figure to 2,395 (run grt-29). Regions that held each unit to its channel during global placement put every crossing between units straight across the rows and cost 1.0 to 2.7 ns of setup (runs grt-10 to grt-15), and regions for the registers alone spread the logic between them across the rows (run grt-22), so the flow does not use them. Buffering each crossing net through the nearest street lengthened the wire by more than the streets relieved (run grt-21).
 
-Apart from those changes, macros in a row stand 30 um apart, and the rows were first placed flush with the west core edge. The macros block Metal1 to Metal4, and Metal5 runs east to west, so a signal crosses a macro row only east of it or in the gaps between its macros. The widest row sets the narrowest part of the east channel, so the row of three tree levels stands at the top, where no signal has to cross it. The macro placement stops if any row leaves less than 120 um of east channel.
+Apart from those changes, macros in a row stand 30 um apart, and the rows were first placed flush with the west core edge. The macros block Metal1 to Metal4, and Metal5 runs east to west, so a signal crosses a macro row only east of it or in the gaps between its macros. The widest row sets the narrowest part of the east channel, so the row of three tree levels stands at the top, where no signal has to cross it. The macro placement stops if any row leaves less than 120 um of east channel. Soft placement blockages of 40 % stand 60 um deep where each channel opens into the east channel, so that the hops between channels find tracks there. Channel S has them also where it opens into the west street and 30 um either side of the gaps between the macros of rows 3 and 2, where its nets turn to cross the rows; they halved the last overflow of global routing (runs grt-34 and grt-35).
 
 .. list-table:: Row widths against a core of 2,141.28 um
    :header-rows: 1
