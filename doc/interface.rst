@@ -181,8 +181,12 @@ Every accepted header receives exactly one verdict, ``LATENCY`` cycles after the
      - Sequence recovery restarted (take-any set, or the recovery timeout expired)
    * - 43
      - The gate control list was not in synchronization, so the gate state was the resynchronization state
-   * - 47:44
-     - Reserved, zero in the base revision
+   * - 44
+     - Final revision: a meter was applied to the frame. Zero in the base revision.
+   * - 45
+     - Final revision: the frame exceeded its meter and was dropped. Zero in the base revision.
+   * - 47:46
+     - Reserved, zero
 
 For a header that is not live, only bits 0 and 11:8 are non-zero, from the default action. For a live header that matches no rule, bits 1, 40, 0 and 11:8 are set from the header and the default action. Bits 3 to 5 and 43 are set only when the matching rule's action enables the schedule checks, and bits 6, 7 and 42 only when sequence recovery was run. For such a header bit 43 is set whenever the gate control list is disabled, restarting or waiting for its base time, and STATUS bit 1 is then clear. Bit 1 depends on the enable and the time-valid flag alone and not on the list, so a header decided before the list's base time can be live, and its gate is then checked in ``GATE_RESYNC_STATE``.
 
@@ -300,6 +304,10 @@ The whole 64-bit word of a write crosses into the core domain as one request and
      - Stream discarded counters
      - 256
      - 32
+   * - 0x14
+     - Final revision only: meter words at index 0 to 7 (read and write), bucket levels at index 8 to 15 (read only, a write is an error). Absent in the base.
+     - 16
+     - 64
 
 Concurrent access to stream state
 ---------------------------------
@@ -384,7 +392,7 @@ Every register is cleared by a core reset. Table contents are not, the tree node
    * - 0x0C
      - BLOCK_ID
      - r
-     - Bits 15:0 0xCB5A, bits 19:16 ``TREE_DEPTH``
+     - Bits 15:0 0xCB5A, bits 19:16 ``TREE_DEPTH``, bit 20 set in the final revision
 
 Indexes 0x0D to 0xFFFF are errors.
 
@@ -499,6 +507,22 @@ The time-of-week *w* is inside the window when start <= w < end for start <= end
    * - 0x13
      - 31:0
      - Frames discarded by sequence recovery
+
+.. list-table:: Meter word, final revision (target 0x14, index 0 to 7)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - Rate, in 1/256 byte per ``core_clk`` cycle
+   * - 43:20
+     - Burst size in bytes
+   * - 62:44
+     - Reserved, ignored, read as zero
+   * - 63
+     - Enable
+
+A bucket level (target 0x14, index 8 to 15) is read in bits 31:0, in 1/256 byte, as it stands at the edge that serves the read.
 
 Software initializes a stream by writing 0x80000000 (take-any) to its recovery state word and zero to the other three words.
 

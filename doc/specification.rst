@@ -397,9 +397,13 @@ Both sides of the macros need the offset. At the slow corner the macro address n
 Final revision
 ==============
 
-The final revision adds eight 802.1Qci flow meters in flops beside sequence recovery. It keeps the outline, every pin position and the latency. Each meter is a single-rate token bucket with a rate and a burst size in registers, selected by the matching rule's meter index, and is charged the header's frame length. Verdict bits 44 and 45 report that a meter was applied and that the frame exceeded it, and bits 47:46 stay zero.
+The final revision adds eight 802.1Qci flow meters in flops beside sequence recovery. It keeps the outline, every pin position and the latency. Each meter is a single-rate token bucket with a rate, a burst size and an enable, held in its own 64-bit word of target 0x14, and is selected by the matching rule's meter index. Verdict bit 44 reports that a meter was applied, bit 45 that the frame exceeded it, and bits 47:46 stay zero.
 
-The meter's test is computed from the meter index and the frame length of the match bundle's copy between edges 2D + 6 and 2D + 8, and its result joins the conditions for a recovery update. A frame that exceeds its meter is dropped and does not run sequence recovery, so it consumes no sequence number, and a conforming copy that arrives later on the other path is still taken. A frame takes tokens from its meter only when it is forwarded. A duplicate or rogue frame that sequence recovery discards is dropped anyway and takes none, so the meter counts each frame of a redundant stream once. The RTL of the final revision is the base RTL with a patch that the build applies to a copy.
+A bucket holds a level in 1/256 byte, 32 bits wide. At every ``core_clk`` edge it gains the meter's rate and is limited to the burst size (the burst in bytes times 256). The rate is therefore in 1/256 byte per cycle of 6.72 ns, so a rate of *R* bytes per second is written as *R* x 6.72e-9 x 256, rounded. Because the limit is applied at every edge, the level *n* edges after a known value *L* is min(burst x 256, *L* + n x rate) when no frame is charged in between. Writing a meter's word sets its bucket to the burst size at that edge, and a disabled meter keeps its bucket full. A core reset clears the words and the buckets.
+
+A header is metered when it is live, matches a rule whose action has the forward bit set, passes the schedule checks, and the rule's meter is enabled. Its test is made from the meter index and the frame length of the match bundle's copy in channel S between edges 2D + 6 and 2D + 8: the frame exceeds its meter when the whole bytes of the level before edge 2D + 7 are fewer than its length. A frame that exceeds its meter is dropped and does not run sequence recovery, so it changes no recovery state, history or counter and consumes no sequence number, and a conforming copy that arrives later on the other path is still taken. A frame takes tokens only when it is forwarded: at edge 2D + 9 its bucket becomes max(0, min(burst x 256, level + rate) - 256 x length), unless the meter's word is written at that edge. A duplicate or rogue frame that sequence recovery discards is dropped anyway and takes none, so the meter counts each frame of a redundant stream once. Headers are at least five cycles apart, so the next header's test at its edge 2D + 7 sees the charge. A ring write that reconfigures a meter while a frame is charged wins, and the frame's charge is lost.
+
+The RTL of the final revision is the base RTL with a patch that the build applies to a copy. BLOCK_ID bit 20 reads 1 in the final revision and 0 in the base.
 
 Final revision test plan
 ------------------------
@@ -417,6 +421,10 @@ The meter patch needs the directed tests below, run on the final revision's RTL 
      - The duplicate is discarded and takes no tokens, so the next new frame of the stream conforms.
    * - Verdict bits 47:44 for rules with and without a meter, conforming and red
      - Bit 44 set when a meter was applied, bit 45 when the frame exceeded it, bits 47:46 zero.
+   * - Level after idle time, refill limited by the burst, and a meter reconfigured between headers
+     - The verdicts follow the level given by the refill formula above, exact to the cycle.
+   * - A disabled meter, and rules whose action drops the frame or fails the schedule checks
+     - Bits 45:44 clear and no tokens taken.
    * - Latency
      - Every verdict leaves 2D + 9 cycles after its accept, as in the base.
    * - Pins
