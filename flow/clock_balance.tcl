@@ -28,6 +28,79 @@ proc leaf_arrival {pins} {
   return [expr {$sum / max(1, [llength $pins])}]
 }
 
+# Strip taps to one arrival
+# Each strip's tree has its own depth, so the taps in front of the early strips get
+# buffers until each strip's mean register arrival is within 0.1 ns of the latest.
+proc strip_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[leaf_is_register $inst]} {
+      lappend pins [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend pins {*}[strip_registers [$output getNet]]
+      }
+    }
+  }
+  return $pins
+}
+
+set taps {}
+foreach inst [$leaf_block getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} {
+    dict set taps [$inst getName] [strip_registers [[$inst findITerm X] getNet]]
+  }
+}
+set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+set tap_delays 0
+for {set round 0} {$round < 16} {incr round} {
+  estimate_parasitics -placement
+  set latest 0.0
+  dict for {tap pins} $taps {
+    set latest [expr {max($latest, [leaf_arrival $pins])}]
+  }
+  set early 0
+  if {$round == 0} {
+    dict for {tap pins} $taps {
+      puts [format "clock_balance: %s at %.3f ns before the tap delays" $tap [leaf_arrival $pins]]
+    }
+  }
+  dict for {tap pins} $taps {
+    if {$latest - [leaf_arrival $pins] <= 0.1} {
+      continue
+    }
+    set input [[$leaf_block findInst $tap] findITerm A]
+    set upstream [$input getNet]
+    set box [[$leaf_block findInst $tap] getBBox]
+    set name ${tap}_delay$round
+    set delay [odb::dbInst_create $leaf_block $tap_master $name]
+    $delay setLocation [$box xMin] [expr {[$box yMin] + ($round + 1) * 4 * [$leaf_block getDbUnitsPerMicron]}]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $leaf_block ${name}_net]
+    $delayed setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm X] connect $delayed
+    $input connect $delayed
+    incr early
+    incr tap_delays
+  }
+  global_connect
+  if {$early == 0} {
+    break
+  }
+}
+dict for {tap pins} $taps {
+  puts [format "clock_balance: %s %d registers at %.3f ns" $tap [llength $pins] [leaf_arrival $pins]]
+}
+puts "clock_balance: $tap_delays delay buffers in front of the strip taps"
+
 # leaf nets: core_clk nets whose loads are registers only
 set leaf_nets {}
 foreach net [$leaf_block getNets] {
@@ -78,7 +151,9 @@ for {set round 0} {$round < $leaf_rounds} {incr round} {
         set name leaf_clock_delay_$leaf_inserted
         insert_buffer -buffer_cell $leaf_master -net [get_nets $net] -load_pins $pins \
           -buffer_name $name -net_name ${name}_net
-        set net ${name}_net
+        # the tool appends a number to the buffer's and the net's names, so the new net
+        # is read back from the pins
+        set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
         incr leaf_inserted
       }
       incr early

@@ -16,3 +16,6 @@ if {$moved == 0} {
   error "macro_clock_pre: no SRAM clock pin on core_clk"
 }
 puts "macro_clock_pre: $moved SRAM clock pins moved to core_clk_sram"
+
+# core_clk leaves the port on a trunk with one tap for each register strip
+source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -118,18 +118,22 @@ foreach {upper lower} {7 6 5 4 3 2} {
 
 # Channel S also gets soft blockages where it opens into the west street and beside the
 # gaps between the macros of rows 3 and 2, where its nets turn to cross the rows. Global
-# routing's last overflow lay there, horizontal in the channel (run grt-34).
+# routing's last overflow lay there, horizontal in the channel (run grt-34). At 40 % and
+# 60 um they halved it, and what was left lay from 100 to 300 um and from 800 to 900 um
+# (run grt-35), so they reach 120 um into the channel and 60 um beside each gap at 20 %.
 set upper_y [dict get $floorplan::row_y 3]
 set lower_top [expr {[dict get $floorplan::row_y 2] + [floorplan::row_height_of [dict get $floorplan::row_roles 2]]}]
 set west_x [expr {$core_llx + [floorplan::row_west 2]}]
-set regions [list [list [expr {$west_x - $halo_x}] [expr {$lower_top + $halo_y}] [expr {$west_x + $mouth_depth}] [expr {$upper_y - $halo_y}]]]
+set street_depth 120.0
+set street_density 20
+set regions [list [list [expr {$west_x - $halo_x}] [expr {$lower_top + $halo_y}] [expr {$west_x + $street_depth}] [expr {$upper_y - $halo_y}]]]
 foreach row {3 2} {
   foreach gap [dict get $row_gaps $row] {
     lassign $gap gap_low gap_high
-    lappend regions [list [expr {$gap_low - $mouth_depth / 2}] [expr {$lower_top + $halo_y}] [expr {$gap_high + $mouth_depth / 2}] [expr {$upper_y - $halo_y}]]
+    lappend regions [list [expr {$gap_low - $street_depth / 2}] [expr {$lower_top + $halo_y}] [expr {$gap_high + $street_depth / 2}] [expr {$upper_y - $halo_y}]]
   }
 }
 foreach region $regions {
-  create_blockage -region $region -max_density $mouth_density
-  puts [format "macro_place: channel S blockage {%.1f %.1f %.1f %.1f} at %d%%" {*}$region $mouth_density]
+  create_blockage -region $region -max_density $street_density
+  puts [format "macro_place: channel S blockage {%.1f %.1f %.1f %.1f} at %d%%" {*}$region $street_density]
 }
