@@ -93,13 +93,17 @@ clean:
 include model/model.mk
 include tests/xprop/xprop.mk
 include tests/scan/scan.mk
+include eco/final.mk
 
 # continuous integration: sources, testbench, the flow through global placement and the early sign-off
-.PHONY: ci ci-function ci-place
-ci: ci-function ci-place
+.PHONY: ci ci-function ci-final ci-place
+ci: ci-function ci-final ci-place
 
 ci-function:
 	signoff run signoff/chabazite.toml --only lock,design,bench,mutants,coverage --out build/ci/function
+
+ci-final: final-src
+	signoff run signoff/chabazite_final.toml --only lock,design,bench,mutants,coverage --out build/ci/final
 
 ci-place: place
 	openroad -python -exit checks/floorplan_targets.py --odb $(RESULTS)/3_3_place_gp.odb

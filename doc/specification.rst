@@ -259,7 +259,7 @@ A ring access to state or history at 2D + 10 lies between the header's write at 
 
 A ring read of a counter at 2D + 8 is ordered before the header of the slot and does not include its count.
 
-A ring write of a counter is made at 2D + 8 unless the header of the slot is a recovery candidate of the same stream. A candidate is live at 2D + 6, matched, carries an R-tag, and its action has forward and recovery set. The compare uses the copy of the match bundle taken at 2D + 6 and is made in the cycle that ends at 2D + 7. A write that meets a candidate waits until 2D + 10 and is written on port B in place of the header's own counter write, so it is ordered after the header and the header's increment is replaced by the written value. A candidate that fails a check or loses its live bit makes no counter write, and the deferred write is then made alone.
+A ring write of a counter is made at 2D + 8 unless the header of the slot is a recovery candidate of the same stream. A candidate is live at 2D + 6, matched, carries an R-tag, and its action has forward and recovery set. The compare uses the copy of the match bundle taken at 2D + 6 and is made in the cycle that ends at 2D + 7. A write that meets a candidate waits until 2D + 10 and is written on port B in place of the header's own counter write, so it is ordered after the header and the header's increment is replaced by the written value. A candidate that fails a check, loses its live bit or, in the final revision, exceeds its meter makes no counter write, and the deferred write is then made alone.
 
 The ager reads the state word at its pointer at 2D + 7 and decides in the cycle that ends at 2D + 9, the edge of the header's own write. It writes the word again with take-any set at 2D + 10 when take-any is clear and the timeout has expired. It makes no write, and goes on to the next stream, when the header of the slot writes the state of the same stream at 2D + 9. When the ring reads or writes the state table at 2D + 10 of that slot, the ager makes no write and reads the same stream again in the next slot.
 
@@ -383,7 +383,7 @@ Clocking
 
 The clocks are asynchronous. Crossings are bounded by a maximum delay of one ``core_clk`` period.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, on the register banks that load at most once a slot: the header register at the pins, the key registers, the tree nodes in flops, the rule stage's request and first-match registers, the configuration registers and the gate control list's active set. Their test enable is ``test_mode``, and for a bank with a reset ``test_mode`` or the domain's reset, so that the bank takes its reset value at every edge of the reset. The reset enters at the gate's own pin and not through the load decode, which is the later path. The header register loads only at an accept and holds the header until the next accept, so that the key register of channel T still finds it there at edge 1.
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, on the register banks that load at most once a slot: the header register at the pins, the key registers, the tree nodes in flops, the rule stage's request and first-match registers, the configuration registers, the gate control list's active set and, in the final revision, the meter words. Their test enable is ``test_mode``, and for a bank with a reset ``test_mode`` or the domain's reset, so that the bank takes its reset value at every edge of the reset. The reset enters at the gate's own pin and not through the load decode, which is the later path. The header register loads only at an accept and holds the header until the next accept, so that the key register of channel T still finds it there at edge 1.
 
 The register banks of the sequence-recovery unit are enable flops, not clock-gated, although they load at most once a slot. These are the copy of the match bundle, the schedule request and word, the side and counter read requests, the SRAM read-word registers, the port B address and data registers, the sequence-number neighbours and the ager pointer. The configuration port's acknowledge holding registers and the maintenance relays' registers are enable flops as well. All of them load from registers that update at the same edge. In zero-delay simulation (Verilator, and gate-level simulation with the kit's cell models) a gated clock rises after those registers have updated, so a gated bank in their place would capture the next value.
 
@@ -401,7 +401,7 @@ The final revision adds eight 802.1Qci flow meters in flops beside sequence reco
 
 A bucket holds a level in 1/256 byte, 32 bits wide. At every ``core_clk`` edge it gains the meter's rate and is limited to the burst size (the burst in bytes times 256). The rate is therefore in 1/256 byte per cycle of 6.72 ns, so a rate of *R* bytes per second is written as *R* x 6.72e-9 x 256, rounded. Because the limit is applied at every edge, the level *n* edges after a known value *L* is min(burst x 256, *L* + n x rate) when no frame is charged in between. Writing a meter's word sets its bucket to the burst size at that edge, and a disabled meter keeps its bucket full. A core reset clears the words and the buckets.
 
-A header is metered when it is live, matches a rule whose action has the forward bit set, passes the schedule checks, and the rule's meter is enabled. Its test is made from the meter index and the frame length of the match bundle's copy in channel S between edges 2D + 6 and 2D + 8: the frame exceeds its meter when the whole bytes of the level before edge 2D + 7 are fewer than its length. A frame that exceeds its meter is dropped and does not run sequence recovery, so it changes no recovery state, history or counter and consumes no sequence number, and a conforming copy that arrives later on the other path is still taken. A frame takes tokens only when it is forwarded: at edge 2D + 9 its bucket becomes max(0, min(burst x 256, level + rate) - 256 x length), unless the meter's word is written at that edge. A duplicate or rogue frame that sequence recovery discards is dropped anyway and takes none, so the meter counts each frame of a redundant stream once. Headers are at least five cycles apart, so the next header's test at its edge 2D + 7 sees the charge. A ring write that reconfigures a meter while a frame is charged wins, and the frame's charge is lost.
+A header is metered when it is live, matches a rule whose action has the forward bit set, passes the schedule checks, and the rule's meter is enabled before edge 2D + 7. Its test is made from the meter index and the frame length of the match bundle's copy in channel S between edges 2D + 6 and 2D + 8: the frame exceeds its meter when the whole bytes of the level before edge 2D + 7 are fewer than its length. A frame that exceeds its meter is dropped and does not run sequence recovery, so it changes no recovery state, history or counter and consumes no sequence number, and a conforming copy that arrives later on the other path is still taken. A frame takes tokens only when it is forwarded and its meter is still enabled: at edge 2D + 9 its bucket becomes max(0, min(burst x 256, level + rate) - 256 x length), unless the meter's word is written at that edge. A duplicate or rogue frame that sequence recovery discards is dropped anyway and takes none, so the meter counts each frame of a redundant stream once. Headers are at least five cycles apart, so the next header's test at its edge 2D + 7 sees the charge. A ring write that reconfigures a meter while a frame is charged wins, and the frame's charge is lost.
 
 The RTL of the final revision is the base RTL with a patch that the build applies to a copy. BLOCK_ID bit 20 reads 1 in the final revision and 0 in the base.
 
