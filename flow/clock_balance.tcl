@@ -28,6 +28,46 @@ proc leaf_arrival {pins} {
   return [expr {$sum / max(1, [llength $pins])}]
 }
 
+# Clock gate outputs
+# A clock gate (sg13g2_slgcp_1) drives the root of its branch, which the tree builder
+# places at the centre of the branch's registers. In run grt-36 the rule key's gate drove
+# 0.11 pF there with a slew of 0.72 ns, and its 257 registers were clocked 0.5 ns after
+# the free ones. A buf_16 beside each gate whose branch root stands away from it now
+# drives the branch.
+set gate_buffers 0
+foreach inst [$leaf_block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$output getAvgXY] found gate_x gate_y
+  set far 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > 50 * [$leaf_block getDbUnitsPerMicron]} {
+      set far 1
+    }
+    lappend loads [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  }
+  if {!$far} {
+    continue
+  }
+  set dbu [$leaf_block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [string map {\\ {}} [$net getName]]] -load_pins $loads \
+    -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+    -buffer_name clock_gate_driver -net_name clock_gate_driver_net
+  incr gate_buffers
+}
+puts "clock_balance: $gate_buffers clock gates drive their branch through a buffer"
+
 # Strip taps to one arrival
 # Each strip's tree has its own depth, so the taps in front of the early strips get
 # buffers until each strip's mean register arrival is within 0.1 ns of the latest.
