@@ -25,6 +25,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/make_tracks.tcl flow/f
 PLACE_INPUTS = flow/config.mk flow/place.mk flow/post_global_place.tcl flow/tie_regroup.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/check_place.tcl flow/grid_check.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/fanout_trees.tcl flow/macro_clock_pre.tcl flow/post_cts.tcl flow/port_clock_balance.tcl
 ROUTE_INPUTS = flow/route.mk flow/global_route_layers.tcl
+ECO_INPUTS = flow/eco.tcl
 FINAL_INPUTS = flow/route.mk
 
 # A stage runs again when the hash of its inputs, chained to the previous stage's,
@@ -46,7 +47,7 @@ else \
 fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final utilization clean
+.PHONY: all synth floorplan place cts grt route eco final utilization clean
 
 all: place
 
@@ -83,6 +84,13 @@ route: grt
 final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
 	  $(ORFS) do-finish do-gds)
+
+# Slew, capacitance and hold repair on the routed database, routed again incrementally.
+# Not yet part of the chain to the GDS: in run route-37 its incremental global routing
+# ran single-threaded for 35 minutes without finishing and was stopped.
+eco: route
+	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco_after.spef,\
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 utilization: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=3_9_utilization

@@ -52,12 +52,14 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 # core_rst_n is asynchronous, and with the synchronizer bypassed it reaches every core register,
-# so its wire is bounded by one core_clk period instead of a clocked check
-set_max_delay 6.72 -ignore_clock_latency -from [get_ports core_rst_n]
+# so its wire is bounded by one period of this mode's clocks (20 ns) instead of a clocked check.
+# The tester changes it only between shifts. With the functional mode's 6.72 ns the routed
+# reset tree missed by 9.8 ns at the slow corner (run route-36).
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n]
 # the test program changes the resets only away from clock edges, so they keep no hold check
 set_false_path -hold -from [get_ports core_rst_n]
 # ring_rst_n likewise reaches every ring register with its synchronizer bypassed
-set_max_delay 6.72 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 # no hold check on an asynchronous input, for the same reason as core_rst_n
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -1,8 +1,8 @@
 # Clock trunk
 # The registers stand in four horizontal strips between the macro rows: the band and
 # channels S, R and T. One tree over the whole die ran its branches across the rows, up
-# to 1.8 mm for a single net, and clocked some SRAM read-word registers 0.7 ns after the
-# registers they feed (run grt-36). core_clk therefore climbs a trunk of repeaters up the
+# to 1.8 mm for a single net, and clocked some SRAM read-word registers 1.1 ns after the
+# registers they feed (run grt-35). core_clk therefore climbs a trunk of repeaters up the
 # east channel, one repeater level with each strip, and each repeater drives a tap
 # buffer from which the tree builder grows that strip's own tree. The taps are evened
 # out after the tree (clock_balance.tcl).
