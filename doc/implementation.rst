@@ -158,9 +158,9 @@ Rows and the east channel
 
 Rows 1 to 6 start 160 um from the west edge of the core, so that a second vertical channel runs along the west side. Without it the nets near the west end of the rows had no legal way across them nearer than the east channel, and global routing overflowed there (runs grt-2 and grt-3); with it the overflow after five iterations fell by 60 % (run grt-7). What remains lies mostly over rows 1 and 2, because the recovery unit serves all four stream-state SRAMs and two of them face the band. Neither a wider gap between the macros of those rows (run grt-8) nor all four stream-state SRAMs around channel S with the schedule and gate list facing the band (run grt-9) reduced it, so the order of grt-7 stands. The east channel figures below are from before the west channel and shrink by its 160 um beside rows 1 to 6.
 
-Global routing has overflowed in every run so far (runs grt-7 to grt-34). The placer judges wire length as if the macros were not there, so it places the two ends of a net that crosses a row straight above each other, and the router crosses the macros instead of taking a detour of several hundred micrometres to a vertical channel. Runs are judged by the global routing probe (make grt-probe), which routes the tree's database for five iterations without layer adjustment and reads the router's total overflow. The south pins in the east window, a layer adjustment of 0.05 for global routing (the placer keeps 0.65 on Metal2 and 0.5 on Metal3, which makes it spread the cells more), and ties and leaf clock buffers placed by the pins they drive brought it from 17,729 (run grt-16) to 9,388 (run grt-28). The configuration port's bus then made most of what was left over the lower rows, and relaying it through channels S, R and T brought the figure to 2,395 (run grt-29). Regions that held each unit to its channel during global placement put every crossing between units straight across the rows and cost 1.0 to 2.7 ns of setup (runs grt-10 to grt-15), and regions for the registers alone spread the logic between them across the rows (run grt-22), so the flow does not use them. Buffering each crossing net through the nearest street lengthened the wire by more than the streets relieved (run grt-21).
+Global routing overflowed in every run from grt-7 to grt-35, and ran without overflow from run grt-36 on. The placer judges wire length as if the macros were not there, so it places the two ends of a net that crosses a row straight above each other, and the router crosses the macros instead of taking a detour of several hundred micrometres to a vertical channel. Runs are judged by the global routing probe (make grt-probe), which routes the tree's database for five iterations without layer adjustment and reads the router's total overflow. The south pins in the east window, a layer adjustment of 0.05 for global routing (the placer keeps 0.65 on Metal2 and 0.5 on Metal3, which makes it spread the cells more), and ties and leaf clock buffers placed by the pins they drive brought it from 17,729 (run grt-16) to 9,388 (run grt-28). The configuration port's bus then made most of what was left over the lower rows, and relaying it through channels S, R and T brought the figure to 2,395 (run grt-29). Regions that held each unit to its channel during global placement put every crossing between units straight across the rows and cost 1.0 to 2.7 ns of setup (runs grt-10 to grt-15), and regions for the registers alone spread the logic between them across the rows (run grt-22), so the flow does not use them. Buffering each crossing net through the nearest street lengthened the wire by more than the streets relieved (run grt-21).
 
-Apart from those changes, macros in a row stand 30 um apart, and the rows were first placed flush with the west core edge. The macros block Metal1 to Metal4, and Metal5 runs east to west, so a signal crosses a macro row only east of it or in the gaps between its macros. The widest row sets the narrowest part of the east channel, so the row of three tree levels stands at the top, where no signal has to cross it. The macro placement stops if any row leaves less than 120 um of east channel. Soft placement blockages of 40 % stand 60 um deep where each channel opens into the east channel, so that the hops between channels find tracks there. Channel S has them also where it opens into the west street and 30 um either side of the gaps between the macros of rows 3 and 2, where its nets turn to cross the rows; they halved the last overflow of global routing (runs grt-34 and grt-35).
+Apart from those changes, macros in a row stand 30 um apart, and the rows were first placed flush with the west core edge. The macros block Metal1 to Metal4, and Metal5 runs east to west, so a signal crosses a macro row only east of it or in the gaps between its macros. The widest row sets the narrowest part of the east channel, so the row of three tree levels stands at the top, where no signal has to cross it. The macro placement stops if any row leaves less than 120 um of east channel. Soft placement blockages of 40 % stand 60 um deep where each channel opens into the east channel, so that the hops between channels find tracks there. Channel S has them also where it opens into the west street and beside the gaps between the macros of rows 3 and 2, where its nets turn to cross the rows. At 40 % and 60 um they halved the last overflow of global routing (runs grt-34 and grt-35). At 20 %, reaching 120 um into the channel and 60 um beside each gap, and with the clock trunk of section Clock trees in the same run, global routing ended without overflow (run grt-36). The run did not separate the two changes.
 
 .. list-table:: Row widths against a core of 2,141.28 um
    :header-rows: 1
@@ -298,7 +298,11 @@ WEN and MEN need 0.31 to 0.45 ns of setup and REN -0.01 to 0.12 ns (clock slew 0
 Clock trees
 ===========
 
-``core_clk`` drives about 6,000 flops (estimate), the clock gates and 20 macro clock pins (one on each 1P macro, two on each 2P macro). The kit limits every cell to a fanout of 8, so the register tree has about five buffer levels (750, 94, 12, 2 and 1 buffers from the leaves up), and each clock gate (``sg13g2_slgcp_1``) heads a subtree of its own. The macro clock pins form a separate group that branches from the tree about three stages above the register leaves, which gives the offset of section Macro timing. The insertion delays and the offset reached are taken from the clock tree report into the run records.
+``core_clk`` drives 6,928 flops, 31 clock gates and 20 macro clock pins (one on each 1P macro, two on each 2P macro). The registers stand in four horizontal strips between the macro rows: the band and channels S, R and T, with a few in the streets beside the rows. The clock enters at the south edge and climbs a trunk of ``sg13g2_buf_16`` repeaters up the east channel, one level with each strip. Each repeater drives a tap buffer, and the tree builder grows each strip's tree from its tap, with leaf clusters of at most eight sinks because the kit limits every cell to a fanout of 8. Each clock gate (``sg13g2_slgcp_1``) heads a subtree of its own, and a gate whose subtree root stands more than 50 um away drives it through a ``sg13g2_buf_16`` placed beside the gate. The macro clock pins form a separate branch of their own (section Macro timing).
+
+A single tree over the whole die did not suit the strips. Its branches crossed the macro rows, up to 1.8 mm for one net, and after the balance below the register arrivals still spread from 3.67 to 4.54 ns, with SRAM read-word registers of the rule banks clocked up to 1.1 ns after the first-match registers they feed (run grt-35). With the trunk the strips' trees reached their registers at 2.58 ns (band) to 3.52 ns (channel R), and buffers in front of the early taps bring the four strips within 0.1 ns of each other (run grt-36).
+
+After that, every leaf net whose registers are early gets buffers in front of its pins, a round at a time, until its mean arrival is within 0.12 ns of the upper quartile of all register arrivals. The late tail is left alone, so it has to be kept short by the tree itself. In run grt-37, with the trunk and the gate drivers, the register arrivals spread from 3.43 to 3.94 ns after 1,156 balance buffers.
 
 The port registers stand next to the clock pin, so the tree clocks many of them earlier than the register mean from which the port budgets are counted (3.99 ns against 4.64 ns in run grt-13). After the tree, each group of early port registers on one leaf net gets a clock buffer in front of its clock pins, eight pins a buffer, until every port register is less than 0.15 ns ahead of the mean. The header's port registers sit behind a clock gate, whose branch is one gate longer than the free tree, and the gate's clock pin moves up the tree by one buffer at a time while they are more than 0.2 ns late. The target is 0.25 ns either side of the mean, and run grt-16 reached 3.633 to 3.953 ns against a mean of 3.774 ns.
 

@@ -31,6 +31,13 @@ The final revision's meters are not built, so its area is an estimate, scaled fr
 
 The row stack fits the core: 867.84 um of macros, channels of 189.58 um (T), 104.24 um (R) and 104.95 um (S), three back-to-back gaps of 29.93 um in all and a band of 230.58 um, above its 180 um floor. The outline is fixed at RTL freeze, which has not been declared.
 
+Measured on the routed base and the synthesized final revision
+----------------------------------------------------------------
+
+The first routed base (run route-36) takes 860,960 um² of cells, 44.8 % of the core less the macros, below the base's estimate of 48.2 %: the clock trunk left fewer balance and hold buffers than grt-34's tree (1,465 and 715 against 3,276 and 1,291). The area grew by 31.1 % from the floorplan stage (656,789 um²) to the routed database.
+
+The final revision's RTL now exists (the meter patch in eco/). Its flow synthesis gives 49,718 cells against the base's 40,931 (8,787 more, with buffers), 679 more flops, and 772,544 um² of cells against 656,691 um² (17.6 % more), far above the estimate of 2,500 cells. The meter bank alone maps to 5,421 cells, most of them for the refill of every bucket at every edge. Grown by the base's measured 31.1 %, the final revision would take about 1,013,000 um², 52.7 % of the core less the macros (estimate: the final revision has not been placed). The outline is therefore kept: it gives the final revision about 52 % as specified, and the base's figure below 48 % follows from the meters being larger than estimated.
+
 Earlier outline
 ---------------
 

@@ -2,50 +2,53 @@
 
 Chabazite-CLS is the time-aware stream classifier of an industrial TSN firewall. It takes one parsed frame header every five cycles of a 148.8 MHz clock, walks four decision trees over the header key, prefix-matches up to four candidate rules per tree, applies the first matching rule's time-of-week window, stream gate and frame size limit, runs 802.1CB vector sequence recovery for the rule's stream, and returns a 48-bit verdict 23 cycles after the header was accepted. Software programs it over the chip's register ring. The block is hardened flat on IHP SG13G2 with 16 SRAM macros, in a base and a final revision that share one outline and one pin placement.
 
-![Placed block after the clock tree, run grt-35](runs/grt-35.png)
+![Routed block, run route-37](runs/route-37.png)
 
-The picture is the placed and clock-tree database of run grt-35, in the outline of 2,144.1 x 1,532.1 um: the three tree levels at the top, then level 3, level 2 and the leaf table, the rule banks, the schedule and gate list, and the stream-state SRAMs above the port band, with vertical channels west and east of the lower rows.
+The picture is the routed database of run route-37, in the outline of 2,144.1 x 1,532.1 um: the three tree levels at the top, then level 3, level 2 and the leaf table, the rule banks, the schedule and gate list, and the stream-state SRAMs above the port band, with vertical channels west and east of the lower rows.
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran; the repository's flow is that of run grt-35 (commit 5bdd975). The run records are in runs/, with the table of all runs in runs/runs.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the flow of commits 8578aa6 and 0e73a0d; the repository's flow adds only comments, the shift mode's reset bound and the ECO stage outside the chain. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Logic cells, base | about 30,500 (estimate) | 25,634 before scan, tree and repair | synth-rtl-1 |
-| Header interval | 5 cycles | 5.00 | bench-rtl-3 |
-| Verdict latency | 25 cycles or less | 23 | bench-rtl-3 |
-| Testbench | every run passes | 11 of 11 on the RTL of commit 4730e97, and on the synthesized netlist of commit 41c8b80's RTL (signoff gatesim, 11 of 12 items, the final netlist open) | bench-rtl-3; gatesim |
-| Mutants | signoff's bars | met; one survivor in control logic (the channel T relay's served flag) | testbench and RTL of commit 4730e97 |
-| Coverage, lines and branches | 90 % | 99.6 % and 99.1 % | testbench of commit 3478e85 |
-| Core clock, slow corner with OCV | 6.72 ns | setup WNS -1.70 ns, TNS -258.8 ns after the tree, placement parasitics, flow constraints; -0.90 ns in grt-34 without the channel S blockages | grt-35 |
-| Hold, after the flow's repair | 0 ns | +0.03 ns with 1,414 hold buffers (flow's own figure, both corners loaded) | grt-35 |
-| Global routing overflow | none | 48 after 73 rounds of the flow's global routing (make grt), which then stops; 104 in grt-34 | grt-35 |
-| Utilization, cells over core less macros | about 48 % base, 52 % final | 45.5 % base after the tree and hold repair; 48.2 % base and 52.1 % final with the assumed repair at routing (estimate) | grt-34, outline |
-| Aspect ratio | near 1.4:1, long edge south | 1.399:1 (check-place) | grt-34 |
-| SRAM clock offset | about 0.5 ns | 0.307 ns (check-clock, 0.50 +- 0.20) | grt-34 |
-| Port register clock arrival | within 0.25 ns of the mean | 4.185 to 4.298 ns against 4.184 ns (check-clock passes) | grt-34 |
-| Static IR drop | 3 % per rail | not yet analysed | |
+| Header interval | 5 cycles | 5.00 | route-37 sign-off (bench) |
+| Verdict latency | 25 cycles or less | 23 | route-37 sign-off (bench) |
+| Testbench | every run passes | 11 of 11 on the RTL and on the synthesized and routed netlists (gate-level simulation) | route-37 sign-off |
+| Mutants | signoff's bars | met; one survivor in control logic (the channel T relay's served flag) | route-37 sign-off |
+| Coverage, lines and branches | 90 % | met | route-37 sign-off |
+| Core clock, slow corner with OCV | 6.72 ns | setup misses by 2.90 ns on 905 endpoints (TNS -682.3 ns), extracted parasitics | route-37 sign-off |
+| Hold, every corner | 0 ns | misses by 0.079 ns on 3 scan-path endpoints at the typical corner; met at slow and fast | route-37 sign-off |
+| Global routing overflow | none | none | grt-36, grt-37 |
+| DRC, LVS | clean | DRC without violations (density not checked), LVS clean with the SRAMs as the kit's black boxes | route-36, route-37 sign-off |
+| Static IR drop | 3 % per rail | 0.06 % on VDD, 0.07 % on VSS, at the 290 feed points | route-37 sign-off |
+| Utilization, cells over core less macros | about 48 % base, 52 % final | 44.8 % base routed; 52.7 % final (estimate from its synthesis) | route-37 (check-place), outline |
+| Aspect ratio | near 1.4:1, long edge south | 1.399:1 (check-place) | route-37 |
+| SRAM clock offset | about 0.5 ns | 0.385 ns (check-clock, placement parasitics) | route-37 |
+| Port register clock arrival | within 0.25 ns of the mean | 3.405 to 3.645 ns against 3.447 ns (check-clock, placement parasitics) | route-37 |
 
 ## Status
 
-The design is not signed off. A whole `signoff run --record` on commit 4182e9f ended SIGNOFF OPEN: lock, design, size, bench, coverage, mutants and goals pass, and every other check waits for the routed database, which does not exist yet. signoff/pending lists each of them, and runs/signoff.csv holds that run's figures.
+The design is not signed off. The last whole `signoff run --record` (run route-37, on the routed database of the repository's flow before the ECO stage) ended SIGNOFF OPEN: 26 checks passed, and slack, clocks and electrical are open. signoff/pending lists each miss, and runs/route-36.rst holds the figures of both routed runs.
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
-- RTL of every unit at full size with `TREE_DEPTH` 7. All eleven testbench runs pass on the RTL and on the synthesized netlist (gatesim on the RTL of commit 41c8b80, unchanged since); mutants and coverage meet signoff's bars and run in CI.
-- Four-state check (`make xprop`) and scan shift simulation (`make scan-shift`, on the placement of run place-4) with their failing cases.
-- The configuration port's maintenance bus is relayed through channels S, R and T, and the gate control list holds its stepper until a time step is detected (a fault found when the ring accesses moved; the ptp run covers it).
-- Flow through placement and the clock tree with the designed floorplan, pin order, macro grid, scan chains, SRAM clock branch and port register clock balance; floorplan, scan and clock targets pass on the placed database.
-- signoff's power feed points are checked against the block's grid (`make power-sources-check`, with its failing case).
+- RTL of every unit at full size with `TREE_DEPTH` 7. All eleven testbench runs pass on the RTL, the synthesized netlist and the routed netlist; mutants and coverage meet signoff's bars and run in CI.
+- The final revision's RTL and testbench as patches in eco/ (`make final-src`); its twelve runs, mutants and coverage pass (signoff/chabazite_final.toml, in CI).
+- Layout of the base: a clock trunk with one tree per register strip, global routing without overflow, detailed routing without violations, antenna repair, fill and GDS (runs grt-36, route-36, route-37).
+- Sign-off of the routed base: placement, macros, grid, routing, antennas, DRC, LVS, equivalence, crossings, gate-level simulation, power, static IR drop, corners, parasitics and the constraints' checks pass.
+- The project's own checks on the routed databases of route-36 and route-37: four-state check, scan shift through all nine chains, clock targets and power feed points pass, each with its failing case; check-place passes all targets but utilization.
 
 Open:
-- Global routing still overflows: 48 units after 73 rounds of the flow's global routing in run grt-35, horizontal in channel S at its west mouth and beside the gaps between the macros of rows 3 and 2. Relaying the configuration port's bus through channels S, R and T (run grt-29), the outline derived from the measured area, which gave S and R 105 um (run grt-34, 104 units), and soft blockages at those two places (run grt-35) brought it there from 9,388 (run grt-28, five rounds of the probe). Detailed routing, GDS and the whole sign-off wait for global routing without overflow.
-- Setup misses by 1.70 ns after the tree (run grt-35; 0.90 ns in grt-34). The worst paths of grt-35 run from the rule banks' word-select registers, clocked late behind their gates (4.50 ns), to the first-match registers (3.37 ns): the clock balance raises early leaves only to the upper quartile of the arrivals and leaves the late tail. In run grt-32 the next worst were each tree level's compare into the next level's SRAM enable and address, and the time and gate dividers. The clock balance takes 2,100 to 3,700 buffers (runs grt-32 to grt-34).
-- RTL freeze is not declared, because the routed runs may still call for RTL changes. The outline is fixed at RTL freeze.
-- The final revision (meters) is specified with its test plan but not built.
-- The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. The earlier survivor (the tree key register's clock gate held open) went with the reset's move to the gates' test-enable.
+- Setup at the slow corner misses by 2.90 ns on the routed database (route-37). The worst paths are the sequence-recovery decision from the stream-state word into the port B write data, and the rule stage's first match from the word-select registers; next come the gate list and the time-of-week divider on the registered PTP time. After the tree, with placement parasitics, the same paths had +0.12 to -0.91 ns. On the worst routed path a stream-state register's output and the inverter after it each drive about 0.3 pF of routed wire (1.5 and 2.5 ns), far more than placement estimated, and nothing repaired slew or capacitance after routing. Repair on the routed database, or at global routing, comes before any pipelining in the RTL.
+- Slew, capacitance and fanout limits: 1,207 pins over the slew limit at the slow corner, most on the reset's buffer tree, 140 over the capacitance limit, and two small clock trees whose root buffer drives 32 and 16 loads. Clock slew at the typical corner exceeds 150 ps behind some clock gates. The ECO stage (`make eco`) repairs slew, capacitance and hold on the routed database, but its incremental global routing did not finish in 35 minutes (route-37), so it is not in the chain to the GDS yet.
+- Hold misses by 0.079 ns on three scan-path endpoints at the typical corner.
+- Utilization of the base is 44.8 % against about 48 %: the outline keeps the final revision near 52 %, because the meters came out at about 8,800 cells against the estimated 2,500 (runs/outline.rst).
+- RTL freeze is not declared, because the timing above calls for RTL changes. The outline is fixed at RTL freeze.
+- The final revision has no layout yet.
+- The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
 
 ## Use
@@ -54,7 +57,7 @@ Tools needed beyond the checkout: the sign-off command `signoff` (the project's 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan target check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` for the base and the final revision, the flow through global placement, the floorplan and scan target check, and `signoff run --early` on the placed database |
 | `make model` | the Murphi models of sequence recovery, with their rejected variants (outside CI) |
 | `make xprop`, `make xprop-bad` | four-state simulation (Icarus): no control output unknown once the resets have acted, and the same check failing on a slot counter without reset |
 | `make scan-shift`, `make scan-shift-bad` | a pattern through every scan chain of the flow's netlist, and the check failing on a netlist with one chain cut and one scan enable lost |
@@ -62,6 +65,8 @@ Tools needed beyond the checkout: the sign-off command `signoff` (the project's 
 | `make check-place`, `make check-place-bad` | floorplan and scan targets on a placed database, and the check refusing a configuration that routes above Metal5 |
 | `make check-clock`, `make check-clock-bad` | SRAM clock offset and port register arrivals after the tree, and the check failing against a planned offset of 2 ns |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage; a stage runs again only when the content of its inputs changes |
+| `make eco` | slew, capacitance and hold repair on the routed database with incremental routing (not yet finishing, see Status) |
+| `make final-src` | the final revision's sources: the base's RTL and testbench with the patches in eco/, in build/final/src |
 | `make power-sources` | the power feed points in signoff/chabazite.toml, from the block's grid |
 | `make power-sources-check`, `make power-sources-check-bad` | the feed points in signoff/chabazite.toml against a database's grid, and the check failing on points for a 100 um pitch |
 | `make signoff` | every stage from a clean checkout, `signoff run --record`, and the project's own checks |
