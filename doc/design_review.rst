@@ -135,7 +135,7 @@ The revised architecture was reviewed again in the same way. All six cases held,
      - In the final revision a frame that exceeds its meter still consumes its sequence number in recovery, so the conforming copy on the other path is discarded as a duplicate and both copies are lost.
      - Serious
      - The meter's result, computed from the meter index and the length between edges 2D + 6 and 2D + 8, joins the conditions for a recovery update. Only a forwarded frame takes tokens, so a discarded duplicate takes none (Chabazite-CLS specification, section Final revision).
-     - None yet, because the final revision is not built. Open, and listed in the final revision test plan (Chabazite-CLS specification, section Final revision test plan).
+     - meter (the final revision's testbench run: a red frame of a redundant stream leaves its state untouched, and the conforming copy from the other path is taken). Fixed in the final revision's RTL, and the run passes on it.
    * - R22
      - A gate control list with a base time in the future starts at once, in the wrong phase, because the negative difference is taken as unsigned. The difference modulo the cycle time gives 706,176 ns for a base 1 s ahead with a 1 ms cycle.
      - Serious
