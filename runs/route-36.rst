@@ -84,3 +84,8 @@ The worst setup path shows where the routed timing goes. The stream-state regist
      5  311.0760    1.9129    2.5196    7.7090 v _52478_/Y (sg13g2_inv_1)
 
 The same path had +0.12 ns after the tree with placement parasitics. The routed nets are far longer than placement estimated, and no step of the flow repairs slew, capacitance or timing after the tree, since SKIP_INCREMENTAL_REPAIR is set for global routing and the ECO stage does not finish yet. Repair at global routing, now that it has no overflow, or an ECO whose routing finishes, is the next step before any change to the RTL.
+
+Repair at global routing (grt-38)
+---------------------------------
+
+grt-37's tree was routed globally again with the flow's repair at global routing switched on (SKIP_INCREMENTAL_REPAIR=0 given on the command line, not in the repository). With global routing parasitics repair_design found 170 slew and 12 capacitance violations, against the 1,207 and 140 that sign-off found on the extracted route-37, and inserted 168 buffers; setup repair followed. Setup at global routing went from -1.65 to -1.35 ns and TNS from -469.6 to -354.7 ns, in 14 minutes, and the incremental global routing after the repairs ended without overflow in 9 to 12 s. That also shows why the ECO stage stalled: there the incremental global routing started from a database read from disk, with no global routing in memory. The run was not routed further.
