@@ -43,7 +43,7 @@ Closed:
 
 Open:
 - Setup at the slow corner misses by 2.90 ns on the routed database (route-37). The worst paths are the sequence-recovery decision from the stream-state word into the port B write data, and the rule stage's first match from the word-select registers; next come the gate list and the time-of-week divider on the registered PTP time. After the tree, with placement parasitics, the same paths had +0.12 to -0.91 ns. On the worst routed path a stream-state register's output and the inverter after it each drive about 0.3 pF of routed wire (1.5 and 2.5 ns), far more than placement estimated, and nothing repaired slew or capacitance after routing. Repair on the routed database, or at global routing, comes before any pipelining in the RTL.
-- Slew, capacitance and fanout limits: 1,207 pins over the slew limit at the slow corner, most on the reset's buffer tree, 140 over the capacitance limit, and two small clock trees whose root buffer drives 32 and 16 loads. Clock slew at the typical corner exceeds 150 ps behind some clock gates. The ECO stage (`make eco`) repairs slew, capacitance and hold on the routed database, but its incremental global routing did not finish in 35 minutes (route-37), so it is not in the chain to the GDS yet.
+- Slew, capacitance and fanout limits: 1,207 pins over the slew limit at the slow corner, most on the reset's buffer tree, 140 over the capacitance limit, and two small clock trees whose root buffer drives 32 and 16 loads. Clock slew at the typical corner exceeds 150 ps behind some clock gates. The ECO stage (`make eco`) repairs slew, capacitance and hold on the routed database, but its incremental global routing did not finish in 35 minutes (route-37), so it is not in the chain to the GDS yet. The flow's own repair at global routing, tried once on grt-37's tree (run grt-38), found far fewer slew violations with global routing parasitics (170) and took setup at global routing from -1.65 to -1.35 ns without overflow.
 - Hold misses by 0.079 ns on three scan-path endpoints at the typical corner.
 - Utilization of the base is 44.8 % against about 48 %: the outline keeps the final revision near 52 %, because the meters came out at about 8,800 cells against the estimated 2,500 (runs/outline.rst).
 - RTL freeze is not declared, because the timing above calls for RTL changes. The outline is fixed at RTL freeze.
