@@ -32,9 +32,55 @@ The antenna check then found 292 violations. The first antenna repair's reroutin
 
 .. image:: route-44.png
 
-The picture is the routed database before fill (5_2_route.odb).
+The picture is the routed database before fill (5_2_route.odb). Its view is offset from the die.
+
+Sign-off
+--------
+
+Fill and GDS finished after the record above was first written, and ``signoff run signoff/chabazite.toml -j 8 --record`` then judged the layout in both modes (29 minutes)::
+
+    SIGNOFF FAIL chabazite (not signed off): 24 passed; failed: routing, lvs, clocks; open: slack, electrical
+    fail setup/func/slow_1p08V_125C: -3.324 ns (at least 0), u_decide.state_word[28]$_DFFE_PP_/Q to u_decide.state_b_data[12]$_SDFFCE_PP0P_/D; 1068 of 15498 endpoints miss, by 688.6 ns in all
+    fail hold/func/slow_1p08V_125C: -0.17833 ns (at least 0), gen_level[6].u_level.compare_leaf$_SDFF_PP0_/Q to u_leaf.u_ram.u_macro/A_ADDR[6]; 60 of 15489 endpoints miss
+    fail slew/func/slow_1p08V_125C: 1343 pins over; worst _49182_/A2 4.255 ns (at most 1)
+    fail capacitance/func/slow_1p08V_125C: 170 pins over; worst u_decide.passed_word[24]$_DFFE_PP_/Q 633.7 fF (at most 300)
+    fail shorts: 2 shorts: VSS to maint_read_data[31] on Metal5 at 719.660 500.070 um, VSS to clknet_3_1_0_clock_tap_net_1_regs on Metal5 at 731.060 500.070 um
+    fail pending/*: nothing fails under the pending row chabazite:clocks: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-37
+     - route-44
+   * - setup WNS, slow, func (ns)
+     - -2.905
+     - -3.324
+   * - setup TNS (ns)
+     - -682.3
+     - -688.6
+   * - hold WNS (ns)
+     - -0.079 (typical)
+     - -0.178 (slow)
+   * - pins over the slew limit, slow
+     - 1,207
+     - 1,343
+   * - clock checks
+     - clock slew 308 ps on 446 register clock pins
+     - pass
+   * - routing and LVS
+     - pass
+     - 2 shorts to VSS
+   * - DRC, antenna, IR drop, equivalence, gate-level simulation
+     - pass
+     - pass (IR drop 0.086 % on VDD)
+   * - cell area (um²)
+     - 861,580
+     - 883,803
+
+The clock checks pass for the first time: the clock tree of commit 97d4f8b holds every clock net to 8 loads and the register clock slew to the limit. The worst setup path is an ``sg13g2_inv_1`` in channel S that drives 523 fF of wire (3.30 ns slew), followed by a buffer that drives 579 fF. Such wires are what repair with global routing parasitics sizes and buffers, and that repair was skipped because global routing left overflow. The worst hold paths end at the leaf table's address pins, whose hold requirement is 0.85 ns at the slow corner, and the fast corner's worst is a scan path in channel S.
 
 Not done
 --------
 
-At the time of this record the fill and GDS of route-44 had not finished, and no sign-off has judged route-44. The two shorts need rerouting of their nets on the routed database, which the ECO stage does not yet do.
+The two shorts need rerouting of their nets on the routed database, which the ECO stage does not do. They lie where global routing had left its overflow, so removing the overflow is the first fix.

@@ -52,4 +52,4 @@ grt-41,3f0b97e with the clock tree of 97d4f8b,clock tree (stopped),not timed,not
 route-38,0e73a0d with repair at global routing (grt-38),detailed routing and ECO trial,-2.11 routed (flow corners with extracted parasitics); -1.71 after the ECO's repair (estimate),not read,-0.02 routed; +0.051 after the ECO's hold repair,none,0 (router),not counted,not counted,"105 min at 8 threads; ECO: 275 slew, 21 fanout and 77 capacitance repairs, 84 hold buffers; its incremental global routing stopped after more than 30 min in the maze stage"
 grt-42,9d9d185 with the clock tree of 97d4f8b,global routing (failed: GRT-0116),-0.53 after the tree,-4.78 after the tree,not measured,298 after 10 rounds; 161 after 20; 277 at the end (channel S),none,2021128 (synthesis with macros),not counted,the frozen RTL; 8 clock buffers split the roots over 8 loads; 1208 leaf delays in front of the leaf drivers; 881 hold buffers
 grt-43,as grt-42 with 40 rounds and -allow_congestion,global routing with repair (stopped),not measured,not measured,not measured,206 after 40 rounds,none,not counted,not counted,repair_design done; the incremental routing after it looped over the nets near the congestion and was stopped after 6 min
-route-44,9d9d185 with the flow of 868bef0,detailed routing with two antenna rounds (fill and GDS running at this record),-2.74 at global routing (global routing parasitics),-424.8 at global routing,-0.62 at global routing; -0.04 with placement parasitics,206 after 40 rounds (channel S; left to detailed routing),8 Metal5 shorts to VSS on 2 nets after the second antenna round,not counted,not counted,the frozen RTL routed; 46888 violations after the first iteration; 292 then 19 then 0 antenna violations
+route-44,9d9d185 with the flow of 868bef0,GDS and whole sign-off (SIGNOFF FAIL: 24 passed; failed routing lvs clocks; open slack electrical),-3.324 (signoff slow func); -2.74 at global routing,-688.6 (signoff); -424.8 at global routing,-0.178 (signoff slow); -0.62 at global routing,206 after 40 rounds (channel S; left to detailed routing),2 Metal5 shorts to VSS on 2 nets (signoff routing and LVS); signoff drc passes,883803 (signoff cell_area_um2),not counted,the frozen RTL routed; clock checks pass; 46888 violations after the first iteration; 292 then 19 then 0 antenna violations; utilization 45.98 % (check-place)

@@ -8,47 +8,50 @@ The picture is the routed database of run route-37, in the outline of 2,144.1 x 
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. The frozen RTL (9d9d185) with the repository's clock tree and global routing (868bef0) was taken to detailed routing in run route-44, which has no sign-off yet, so the sign-off figures below are still route-37's. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Run route-44 is the frozen RTL (9d9d185) with the clock tree and global routing of commit 868bef0, taken to GDS and judged by a whole `signoff run --record`; the sign-off figures below are its own. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Logic cells, base | about 30,500 (estimate) | 25,634 before scan, tree and repair | synth-rtl-1 |
-| Header interval | 5 cycles | 5.00 | route-37 sign-off (bench) |
-| Verdict latency | 25 cycles or less | 23 | route-37 sign-off (bench) |
-| Testbench | every run passes | 11 of 11 on the RTL and on the synthesized and routed netlists (gate-level simulation) | route-37 sign-off |
-| Mutants | signoff's bars | met; one survivor in control logic (the channel T relay's served flag) | route-37 sign-off |
-| Coverage, lines and branches | 90 % | met | route-37 sign-off |
-| Core clock, slow corner with OCV | 6.72 ns | setup misses by 2.90 ns on 905 endpoints (TNS -682.3 ns), extracted parasitics | route-37 sign-off |
-| Hold, every corner | 0 ns | misses by 0.079 ns on 3 scan-path endpoints at the typical corner; met at slow and fast | route-37 sign-off |
+| Header interval | 5 cycles | 5.00 | route-44 sign-off (bench) |
+| Verdict latency | 25 cycles or less | 23 | route-44 sign-off (bench) |
+| Testbench | every run passes | 11 of 11 on the RTL and on the synthesized and routed netlists (gate-level simulation) | route-44 sign-off |
+| Mutants | signoff's bars | met; one survivor in control logic (the channel T relay's served flag) | route-44 sign-off |
+| Coverage, lines and branches | 90 % | 99.4 % of lines, 98.9 % of branches | route-44 sign-off |
+| Core clock, slow corner with OCV | 6.72 ns | setup misses by 3.32 ns on 1,068 endpoints (TNS -688.6 ns), extracted parasitics, no repair with routing parasitics | route-44 sign-off |
+| Hold, every corner | 0 ns | misses by 0.178 ns on 60 endpoints at the slow corner (leaf table address pins), 0.096 ns at the fast corner | route-44 sign-off |
+| Slew and capacitance | 1 ns, 300 fF | 1,343 pins over the slew limit and 170 over the capacitance limit at the slow corner | route-44 sign-off |
 | Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.53 ns on 8 rule-stage endpoints, TNS -4.78 ns (placement parasitics) | grt-42 |
-| Clock tree fanout and register clock slew | 8 loads, 150 ps | at most 8 loads; 89, 75 and 68 ps at slow, typical and fast on grt-37's placement (placement parasitics) | runs/grt-39.rst |
+| Clock tree fanout and register clock slew | 8 loads, 150 ps | met (signoff's clock checks pass) | route-44 sign-off |
 | Global routing overflow | none | none before the last RTL changes (grt-36, grt-37); 206 units in channel S for the frozen RTL, left to detailed routing | grt-36, grt-37, route-44 |
-| DRC, LVS | clean | DRC without violations (density not checked), LVS clean with the SRAMs as the kit's black boxes | route-36, route-37 sign-off |
-| Static IR drop | 3 % per rail | 0.06 % on VDD, 0.07 % on VSS, at the 290 feed points | route-37 sign-off |
-| Utilization, cells over core less macros | about 48 % base, 52 % final | 44.8 % base routed; 52.7 % final (estimate from its synthesis) | route-37 (check-place), outline |
-| Aspect ratio | near 1.4:1, long edge south | 1.399:1 (check-place) | route-37 |
-| SRAM clock offset | about 0.5 ns | 0.407 ns (check-clock after the tree, placement parasitics) | grt-42 |
-| Port register clock arrival | within 0.25 ns of the mean | 3.534 to 3.949 ns against 3.721 ns, 357 port registers (check-clock after the tree, placement parasitics) | grt-42 |
+| DRC, LVS | clean | DRC without violations (density not checked); routing and LVS find 2 shorts of signal nets to VSS on Metal5, with the SRAMs as the kit's black boxes | route-44 sign-off |
+| Static IR drop | 3 % per rail | 0.086 % on VDD, 0.078 % on VSS, at the 290 feed points | route-44 sign-off |
+| Utilization, cells over core less macros | about 48 % base, 52 % final | 45.98 % base routed; 52.7 % final (estimate from its synthesis) | route-44 (check-place), outline |
+| Aspect ratio | near 1.4:1, long edge south | 1.399:1 (check-place) | route-44 |
+| SRAM clock offset | about 0.5 ns | 0.407 ns (check-clock, placement parasitics) | route-44 |
+| Port register clock arrival | within 0.25 ns of the mean | 3.534 to 3.949 ns against 3.721 ns, 357 port registers (check-clock, placement parasitics) | route-44 |
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it. The last whole `signoff run --record` ran on route-37, before the last RTL changes; its figures stand in the table above and in runs/signoff.csv, and signoff/pending lists each of its misses. The frozen RTL was routed in run route-44 (runs/route-44.rst): detailed routing and two antenna rounds ended with 8 Metal5 shorts between two nets and a VSS strap over channel S, and its fill and GDS had not finished when this was written, so no sign-off has judged it.
+The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it. The frozen RTL was taken to GDS in run route-44 and judged by a whole `signoff run --record` in both modes (runs/route-44.rst): SIGNOFF FAIL with 24 groups passed, routing and LVS failed on two shorts to VSS, and setup, hold, slew and capacitance open. signoff/pending lists each miss with its figure. The project's own checks on route-44 pass but utilization (45.98 % against 46 to 50 %).
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
 - RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`make ci` passed on 9d9d185).
 - Timing after the clock tree of the frozen RTL (run grt-42): setup -0.53 ns on 8 rule-stage endpoints, TNS -4.78 ns, against -0.90 ns and -169.1 ns before the last RTL changes (grt-37). The time-of-week divider and the gate list, -0.62 and -0.50 ns in grt-37, are at -0.01 ns.
-- Clock tree: no clock cell drives more than eight loads, and the worst register clock slew on grt-37's placement went from 271 to 75 ps at the typical corner (placement parasitics), with the balance delays now in front of the leaf drivers (runs/grt-39.rst).
 - The final revision's RTL and testbench as patches in eco/ (`make final-src`); its twelve runs, mutants and coverage pass (signoff/chabazite_final.toml, in CI).
-- Layout of the base before the last RTL changes through GDS with detailed routing without violations, antenna repair and fill (route-36, route-37, route-38).
-- The project's own checks on the routed databases of route-36 and route-37: four-state check, scan shift through all nine chains, clock targets and power feed points pass, each with its failing case; check-place passes all targets but utilization.
+- Layout of the base before the last RTL changes through GDS with detailed routing without violations, antenna repair and fill (route-36, route-37, route-38), and of the frozen RTL through GDS (route-44, two shorts left).
+- Clock tree: signoff's clock checks pass on route-44 (fanout, clock slew and skew at the port registers).
+- DRC, antenna, IR drop, equivalence, gate-level simulation, crossings and power pass in sign-off on route-44.
+- The project's own checks on the routed database of route-44: four-state check, scan shift through all nine chains, clock targets and power feed points pass, each with its failing case; check-place passes all targets but utilization.
 
 Open:
-- Setup at the slow corner after routing. route-37 missed by 2.90 ns in sign-off and route-38, with the repair at global routing, by 2.11 ns (flow corners, extracted parasitics). The worst routed paths are weak drivers on long routed wires in sequence recovery and the rule stage's first match, which only a repair after routing can fix.
+- Setup at the slow corner after routing: -3.32 ns in route-44's sign-off, and 1,343 slew and 170 capacitance misses. route-38, with the repair at global routing, reached -2.11 ns (flow corners, extracted parasitics). The worst routed paths are weak drivers on long routed wires (in route-44 an inv_1 driving 523 fF in sequence recovery), which the repair with routing parasitics sizes and buffers; route-44 skipped that repair because global routing left overflow.
+- Hold: -0.178 ns at the slow corner on the leaf table's address pins, whose hold requirement is 0.85 ns, and -0.096 ns on a scan path at the fast corner (route-44).
 - The ECO stage (`make eco`) repairs slew, capacitance, setup and hold on the routed database (on route-38: 275 slew, 77 capacitance and 21 fanout violations fixed, setup -2.11 to -1.71 ns by estimate, hold to +0.051 ns), but its incremental global routing of the changed nets has not finished in 30 minutes, so it is not in the chain to the GDS.
-- Global routing of the frozen RTL leaves 206 units of overflow in channel S after 40 rounds, which detailed routing has to clear; more rounds did not converge (grt-42). Repair at global routing is therefore off (flow/route.mk). Detailed routing of route-44 left 8 Metal5 shorts between two signal nets and a VSS strap in that area.
-- Utilization of the base is 44.8 % (route-37) against about 48 %: the outline keeps the final revision near 52 %, because the meters came out at about 8,800 cells against the estimated 2,500 (runs/outline.rst).
+- Global routing of the frozen RTL leaves 206 units of overflow in channel S after 40 rounds, which detailed routing has to clear; more rounds did not converge (grt-42). Repair at global routing is therefore off (flow/route.mk). Detailed routing of route-44 left two Metal5 shorts between signal nets and a VSS strap in that area, which sign-off's routing and LVS checks report.
+- Utilization of the base is 45.98 % (route-44) against about 48 %: the outline keeps the final revision near 52 %, because the meters came out at about 8,800 cells against the estimated 2,500 (runs/outline.rst).
 - The final revision has no layout yet.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
