@@ -92,6 +92,13 @@ eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco_after.spef,\
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
+# the final revision's layout, from the sources that final-src writes, in a work folder of its own
+FINAL_WORK ?= build/final_flow
+FINAL_STAGE ?= final
+.PHONY: final-layout
+final-layout: final-src
+	$(MAKE) $(FINAL_STAGE) WORK=$(FINAL_WORK) VERILOG_FILES="$$(ls $(FINAL_DIR)/src/rtl/*.sv | sort | tr '\n' ' ')"
+
 utilization: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=3_9_utilization
 

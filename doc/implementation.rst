@@ -133,7 +133,7 @@ Rows face each other in pairs across a channel, so that every pin edge of a macr
      - 118.78
      - schedule, gate control list
    * - Channel S
-     - 104.95
+     - 120.07
      - window, gate and recovery read-modify-write
    * - Row 2, MX
      - 136.97
@@ -145,13 +145,13 @@ Rows face each other in pairs across a channel, so that every pin edge of a macr
      - 136.97
      - stream state 2 and 3 (counters)
    * - South band
-     - 230.58
+     - 215.46
      - port registers, time-of-week, gate stepper, counter updates, verdict, ring node and configuration port at the west end
    * - Total
      - 1,527.12
-     - 867.84 of macros, 398.77 of channels, 29.93 of gaps, 230.58 of band
+     - 867.84 of macros, 413.89 of channels, 29.93 of gaps, 215.46 of band
 
-The script sets the channels at 190 um (T) and 105 um (S and R) and the gaps at 10 um. Row 7 is flush with the top of the core, and every row below it is placed on the 3.78 um row grid, so each channel and gap comes within half a row of its figure. The band takes what is left of the core height, and the script stops if it falls below 180 um. In row 6 level 3 stands at the west end, under level 4, and the leaf table at the east end, under level 6, so that each level's compare drives the next SRAM straight across channel T. In run grt-3, with levels 2 and 3 the other way round, the compare from level 3 into level 4 ran 600 um along the channel and was the worst path. The plan had channels of 250 and 130 um and a band of about 110 um for an estimated 96,000 um² of band logic. The band's logic came out at about twice its estimate, so the band is about twice the planned height. Channels S and R were 82 um until run grt-33, and the last overflow of global routing lay in channel S and on the nets between S and R (run grt-32), so they take the height that the outline of run grt-34 adds. Taking that room from channel T instead left the tree's logic too little space (run grt-30).
+The script sets the channels at 190 um (T), 120 um (S) and 105 um (R) and the gaps at 10 um. Row 7 is flush with the top of the core, and every row below it is placed on the 3.78 um row grid, so each channel and gap comes within half a row of its figure. The band takes what is left of the core height, and the script stops if it falls below 180 um. In row 6 level 3 stands at the west end, under level 4, and the leaf table at the east end, under level 6, so that each level's compare drives the next SRAM straight across channel T. In run grt-3, with levels 2 and 3 the other way round, the compare from level 3 into level 4 ran 600 um along the channel and was the worst path. The plan had channels of 250 and 130 um and a band of about 110 um for an estimated 96,000 um² of band logic. The band's logic came out at about twice its estimate, so the band is about twice the planned height. Channels S and R were 82 um until run grt-33, and the last overflow of global routing lay in channel S and on the nets between S and R (run grt-32), so they take the height that the outline of run grt-34 adds. Taking that room from channel T instead left the tree's logic too little space (run grt-30). With the frozen RTL and its clock tree, global routing again ended with overflow in channel S, horizontal and about 7 % over the tracks at the mouths of the streets that cross rows 1 to 3 (run route-44), and detailed routing left two shorts there. Channel S therefore takes 15 um more from the band, and global routing then ended without overflow after 14 extra rounds (run route-45).
 
 Rows and the east channel
 =========================

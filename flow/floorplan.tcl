@@ -24,9 +24,11 @@ namespace eval floorplan {
   # Channels from the cell area that each one holds, grown like the rest. Channel T keeps
   # the tree's logic and has no overflow. S and R take the height that the larger outline
   # of run grt-34 adds, since the last overflow lay in channel S and on the nets between
-  # S and R (run grt-32); the band takes the rest.
+  # S and R (run grt-32); the band takes the rest. With the frozen RTL and its clock tree
+  # global routing again left overflow in channel S, horizontal and about 7 % over its
+  # tracks (run route-44), so S takes 15 um more from the band.
   variable channel_T 190.0
-  variable channel_S 105.0
+  variable channel_S 120.0
   variable channel_R 105.0
   variable back_gap 10.0
   variable macro_spacing 30.0

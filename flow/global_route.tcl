@@ -1,6 +1,7 @@
-# Global routing without the flow's repair and incremental passes. The overflow that the
-# router leaves is handed to detailed routing, and every incremental pass of the stock
-# script stops on it (GRT-0116) or loops over the nets near it (runs grt-43 and route-44).
+# Global routing, then the flow's repair with global routing parasitics only where the
+# router ends without overflow. Overflow is handed to detailed routing unrepaired, because
+# every incremental pass of the stock script stops on it (GRT-0116) or loops over the nets
+# near it (runs grt-43 and route-44).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
@@ -14,10 +15,44 @@ foreach {variable option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -
 }
 pin_access {*}$access_args
 
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set congestion_report $::env(REPORTS_DIR)/congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# the router writes a violation into the report for every congested gcell that it leaves
+set congested_gcells 0
+if {[file exists $congestion_report]} {
+  set file [open $congestion_report]
+  set congested_gcells [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+if {$::env(GLOBAL_ROUTE_REPAIR) && $congested_gcells == 0} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+  estimate_parasitics -global_routing
+  check_placement -verbose
+} else {
+  puts "global_route: no repair, $congested_gcells congested gcells left"
+}
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -13,3 +13,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Global routing therefore stops after 40 rounds and leaves what is left to detailed routing,
 # which works on the real tracks (run route-44).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose -allow_congestion
+
+# repair with global routing parasitics after a routing without overflow (flow/global_route.tcl)
+export GLOBAL_ROUTE_REPAIR = 1

@@ -29,7 +29,7 @@ The outline is set from run grt-32, the first with the maintenance relays and th
 
 The final revision's meters are not built, so its area is an estimate, scaled from the base's measured area per cell. Detailed routing has not run, so the repair at routing is the assumed 4 points, not a measurement. After the tree alone the final revision would stand at 49.3 % (estimate).
 
-The row stack fits the core: 867.84 um of macros, channels of 189.58 um (T), 104.24 um (R) and 104.95 um (S), three back-to-back gaps of 29.93 um in all and a band of 230.58 um, above its 180 um floor. The outline was fixed with the RTL freeze (specification, section RTL freeze).
+The row stack fits the core: 867.84 um of macros, channels of 189.58 um (T), 104.24 um (R) and 120.07 um (S), three back-to-back gaps of 29.93 um in all and a band of 215.46 um, above its 180 um floor. Channel S had 104.95 um and the band 230.58 um until run route-45, which moved 15 um from the band to channel S to clear global routing's overflow there. The outline was fixed with the RTL freeze (specification, section RTL freeze).
 
 Measured on the routed base and the synthesized final revision
 ----------------------------------------------------------------

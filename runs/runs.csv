@@ -53,3 +53,4 @@ route-38,0e73a0d with repair at global routing (grt-38),detailed routing and ECO
 grt-42,9d9d185 with the clock tree of 97d4f8b,global routing (failed: GRT-0116),-0.53 after the tree,-4.78 after the tree,not measured,298 after 10 rounds; 161 after 20; 277 at the end (channel S),none,2021128 (synthesis with macros),not counted,the frozen RTL; 8 clock buffers split the roots over 8 loads; 1208 leaf delays in front of the leaf drivers; 881 hold buffers
 grt-43,as grt-42 with 40 rounds and -allow_congestion,global routing with repair (stopped),not measured,not measured,not measured,206 after 40 rounds,none,not counted,not counted,repair_design done; the incremental routing after it looped over the nets near the congestion and was stopped after 6 min
 route-44,9d9d185 with the flow of 868bef0,GDS and whole sign-off (SIGNOFF FAIL: 24 passed; failed routing lvs clocks; open slack electrical),-3.324 (signoff slow func); -2.74 at global routing,-688.6 (signoff); -424.8 at global routing,-0.178 (signoff slow); -0.62 at global routing,206 after 40 rounds (channel S; left to detailed routing),2 Metal5 shorts to VSS on 2 nets (signoff routing and LVS); signoff drc passes,883803 (signoff cell_area_um2),not counted,the frozen RTL routed; clock checks pass; 46888 violations after the first iteration; 292 then 19 then 0 antenna violations; utilization 45.98 % (check-place)
+route-45,"9d9d185 with channel S at 120 um and repair at global routing (working tree, committed with this row)",global routing with repair (detailed routing running),-0.81 after the tree; -1.97 at global routing; -1.49 after the repair,-31.6 after the tree; -182.4 at global routing; -89.6 after the repair,-0.33 at global routing; +0.03 after the repair,none (0 after 14 extra rounds),not routed yet,not counted,not counted,"138 repair buffers, 167 hold buffers at global routing; band 215.46 um"

@@ -23,7 +23,7 @@ Figures are from the run named beside each, and each run record names the commit
 | Slew and capacitance | 1 ns, 300 fF | 1,343 pins over the slew limit and 170 over the capacitance limit at the slow corner | route-44 sign-off |
 | Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.53 ns on 8 rule-stage endpoints, TNS -4.78 ns (placement parasitics) | grt-42 |
 | Clock tree fanout and register clock slew | 8 loads, 150 ps | met (signoff's clock checks pass) | route-44 sign-off |
-| Global routing overflow | none | none before the last RTL changes (grt-36, grt-37); 206 units in channel S for the frozen RTL, left to detailed routing | grt-36, grt-37, route-44 |
+| Global routing overflow | none | none for the frozen RTL with channel S at 120 um, after 14 extra rounds; 206 units in channel S at 105 um | route-45, route-44 |
 | DRC, LVS | clean | DRC without violations (density not checked); routing and LVS find 2 shorts of signal nets to VSS on Metal5, with the SRAMs as the kit's black boxes | route-44 sign-off |
 | Static IR drop | 3 % per rail | 0.086 % on VDD, 0.078 % on VSS, at the 290 feed points | route-44 sign-off |
 | Utilization, cells over core less macros | about 48 % base, 52 % final | 45.98 % base routed; 52.7 % final (estimate from its synthesis) | route-44 (check-place), outline |
@@ -50,7 +50,7 @@ Open:
 - Setup at the slow corner after routing: -3.32 ns in route-44's sign-off, and 1,343 slew and 170 capacitance misses. route-38, with the repair at global routing, reached -2.11 ns (flow corners, extracted parasitics). The worst routed paths are weak drivers on long routed wires (in route-44 an inv_1 driving 523 fF in sequence recovery), which the repair with routing parasitics sizes and buffers; route-44 skipped that repair because global routing left overflow.
 - Hold: -0.178 ns at the slow corner on the leaf table's address pins, whose hold requirement is 0.85 ns, and -0.096 ns on a scan path at the fast corner (route-44).
 - The ECO stage (`make eco`) repairs slew, capacitance, setup and hold on the routed database (on route-38: 275 slew, 77 capacitance and 21 fanout violations fixed, setup -2.11 to -1.71 ns by estimate, hold to +0.051 ns), but its incremental global routing of the changed nets has not finished in 30 minutes, so it is not in the chain to the GDS.
-- Global routing of the frozen RTL leaves 206 units of overflow in channel S after 40 rounds, which detailed routing has to clear; more rounds did not converge (grt-42). Repair at global routing is therefore off (flow/route.mk). Detailed routing of route-44 left two Metal5 shorts between signal nets and a VSS strap in that area, which sign-off's routing and LVS checks report.
+- Global routing: route-44 left 206 units of overflow in channel S, and detailed routing left two Metal5 shorts to VSS there. Run route-45 gives channel S 15 um more height from the band (flow/floorplan.tcl); its global routing ends without overflow, and the repair with global routing parasitics runs again (setup -1.97 to -1.49 ns, hold -0.33 to +0.03 ns, runs/route-45.rst). Its detailed routing and sign-off are not done yet.
 - Utilization of the base is 45.98 % (route-44) against about 48 %: the outline keeps the final revision near 52 %, because the meters came out at about 8,800 cells against the estimated 2,500 (runs/outline.rst).
 - The final revision has no layout yet.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
