@@ -72,6 +72,7 @@ Tools needed beyond the checkout: the sign-off command `signoff` (the project's 
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage; a stage runs again only when the content of its inputs changes |
 | `make eco` | slew, capacitance, setup and hold repair on the routed database with incremental routing (not yet finishing, see Status) |
 | `make final-src` | the final revision's sources: the base's RTL and testbench with the patches in eco/, in build/final/src |
+| `make final-layout` | the final revision's flow from those sources in build/final_flow, to the stage that FINAL_STAGE names (final by default) |
 | `make power-sources` | the power feed points in signoff/chabazite.toml, from the block's grid |
 | `make power-sources-check`, `make power-sources-check-bad` | the feed points in signoff/chabazite.toml against a database's grid, and the check failing on points for a 100 um pitch |
 | `make signoff` | every stage from a clean checkout, `signoff run --record`, and the project's own checks |
