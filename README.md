@@ -52,7 +52,7 @@ Open:
 - The ECO stage (`make eco`) repairs slew, capacitance, setup and hold on the routed database (on route-38: 275 slew, 77 capacitance and 21 fanout violations fixed, setup -2.11 to -1.71 ns by estimate, hold to +0.051 ns), but its incremental global routing of the changed nets has not finished in 30 minutes, so it is not in the chain to the GDS.
 - Global routing: route-44 left 206 units of overflow in channel S, and detailed routing left two Metal5 shorts to VSS there. Run route-45 gives channel S 15 um more height from the band (flow/floorplan.tcl); its global routing ends without overflow, and the repair with global routing parasitics runs again (setup -1.97 to -1.49 ns, hold -0.33 to +0.03 ns, runs/route-45.rst). Its detailed routing and sign-off are not done yet.
 - Utilization of the base is 45.98 % (route-44) against about 48 %: the outline keeps the final revision near 52 %, because the meters came out at about 8,800 cells against the estimated 2,500 (runs/outline.rst).
-- The final revision has no layout yet.
+- The final revision is placed and globally routed on the base's floorplan (run grt-final-1), but not routed: 54.9 % utilization against 52 %, setup -2.38 ns after the tree (the meter charge path and the gate list), 18 units of overflow in channel R.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
 
