@@ -54,7 +54,72 @@ The repair then ran, and neither of its incremental routings left congestion::
 
 Setup after the tree is worse than grt-42's although the rows above channel S did not move: the placement differs, and the worst paths are again the rule stage's first match from a bank's word select (-0.81 ns, 52 endpoints) and, new here, tree level 2's compare from the key register (-0.66 ns, 50 endpoints). With the routes of global routing the worst path runs from ``u_rule.gen_bank[0].word_select[5]`` through the key word mux, where a ``nand4_1`` drives 49 fF and a ``buf_8`` drives 307 fF to the compare, into the first-match merge (-1.77 ns in a second analysis of the repaired database). Of the 350 endpoints that miss in that analysis, 173 are in the gate list, 66 in the rule stage, 53 in the tree levels, 48 in sequence recovery, 8 at the leaf table's address and 2 in the time-of-week divider. After the tree, with placement parasitics, the gate list had 13 (the rule stage 52).
 
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing went from 48,743 violations after the first iteration to none after the thirteenth. The antenna check then found 300 violations, and three antenna rounds left 18, 2 and none, each rerouting to no routing violations. Routing took 134 min on 8 threads, fill, finish and GDS 3 min.
+
+``signoff run signoff/chabazite.toml -j 8 --record`` judged the GDS in both modes (24 min)::
+
+    SIGNOFF FAIL chabazite (not signed off): 24 passed; failed: routing, lvs, clocks; open: slack, electrical
+    fail setup/func/slow_1p08V_125C: -2.3814 ns (at least 0), u_rule.gen_bank[1].word_select[2]$_DFF_P_/Q to u_rule.match_rule[2]$_SDFFCE_PP0P_/D; 515 of 15499 endpoints miss, by 262.2 ns in all
+    fail hold/func/slow_1p08V_125C: -0.10787 ns (at least 0), scan_in[4] to gen_level[3].u_level.word[12]$_DFF_P_/SCD; 6 of 15489 endpoints miss
+    fail slew/func/slow_1p08V_125C: 791 pins over; worst _07655__tree1_40/A 4.687 ns (at most 1)
+    fail capacitance/func/slow_1p08V_125C: 80 pins over; worst place21849/X 439.9 fF (at most 300)
+    fail slew/func/typ_1p20V_25C: 190.73 ps (at most 150), u_rule.gen_bank[1].prefix[5]$_DFF_P_/CLK; 2 of 7226 pins over
+    fail pending/*: nothing fails under the pending row chabazite:routing: remove the row
+    fail pending/*: nothing fails under the pending row chabazite:lvs: remove the row
+
+Routing and LVS pass, and their groups fail only on the pending rows of route-44's shorts, which are removed with this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - route-44
+     - route-45
+   * - setup WNS, slow, func (ns)
+     - -3.324
+     - -2.381
+   * - setup TNS (ns), endpoints that miss
+     - -688.6, 1,068
+     - -262.2, 515
+   * - hold WNS (ns)
+     - -0.178 (slow, leaf table address)
+     - -0.108 (slow), -0.104 (fast), from the scan_in ports
+   * - pins over the slew and capacitance limits, slow
+     - 1,343 and 170
+     - 791 and 80
+   * - register clock slew at typical
+     - pass
+     - 2 pins at 190.7 ps
+   * - routing and LVS
+     - 2 shorts to VSS
+     - pass
+   * - DRC, antenna, IR drop (VDD)
+     - pass, pass, 0.086 %
+     - pass, pass, 0.072 %
+   * - cell area (um²)
+     - 883,803
+     - 893,356
+   * - power on the workload (mW)
+     - 14.29
+     - 14.57
+
+.. image:: route-45.png
+
+The picture is the final database. Its view is offset from the die.
+
+ECO trials
+----------
+
+The ECO stage (flow/eco.tcl) was changed to route the changed nets by one full global routing, which leaves nets with wires alone, instead of the incremental routing that stalled on route-38. On route-44's database its repair found 422 slew, 99 capacitance and 24 fanout violations and 642 setup endpoints, and the global routing of the 3,625 changed nets took 4 min. Detailed routing then stopped before routing::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.96, 104.16) end=(5.76, 104.58), layer Metal3 on net ring_out_valid
+
+The router refused 87 nets of its own routed database, and after those lost their wires it refused 77 others in its first iteration. Every refused net has an extended point in its wire, as 2,556 nets have, so the stage now reroutes those too. On a copy of route-45's routed database (extracted: setup -1.87 ns, hold -0.21 ns at the flow's corners) that made 5,601 nets to route again, and detailed routing stood at 763,065 and 733,713 violations after its first two iterations (10.5 min each on 6 threads). It was stopped as not converging, so the stage remains outside the chain to the GDS.
+
 Not done
 --------
 
-Detailed routing, fill, GDS and sign-off of route-45 follow in this record when they finish. Setup after the tree misses the target of about -0.34 ns.
+Setup misses by 2.38 ns, and slew, capacitance and two register clock pins are over their limits. The routed database has had no repair with extracted parasitics, and the ECO stage was still running on a copy of it when this record was written. Setup after the tree misses the target of about -0.34 ns.

@@ -53,5 +53,5 @@ route-38,0e73a0d with repair at global routing (grt-38),detailed routing and ECO
 grt-42,9d9d185 with the clock tree of 97d4f8b,global routing (failed: GRT-0116),-0.53 after the tree,-4.78 after the tree,not measured,298 after 10 rounds; 161 after 20; 277 at the end (channel S),none,2021128 (synthesis with macros),not counted,the frozen RTL; 8 clock buffers split the roots over 8 loads; 1208 leaf delays in front of the leaf drivers; 881 hold buffers
 grt-43,as grt-42 with 40 rounds and -allow_congestion,global routing with repair (stopped),not measured,not measured,not measured,206 after 40 rounds,none,not counted,not counted,repair_design done; the incremental routing after it looped over the nets near the congestion and was stopped after 6 min
 route-44,9d9d185 with the flow of 868bef0,GDS and whole sign-off (SIGNOFF FAIL: 24 passed; failed routing lvs clocks; open slack electrical),-3.324 (signoff slow func); -2.74 at global routing,-688.6 (signoff); -424.8 at global routing,-0.178 (signoff slow); -0.62 at global routing,206 after 40 rounds (channel S; left to detailed routing),2 Metal5 shorts to VSS on 2 nets (signoff routing and LVS); signoff drc passes,883803 (signoff cell_area_um2),not counted,the frozen RTL routed; clock checks pass; 46888 violations after the first iteration; 292 then 19 then 0 antenna violations; utilization 45.98 % (check-place)
-route-45,"9d9d185 with channel S at 120 um and repair at global routing (working tree, committed with this row)",global routing with repair (detailed routing running),-0.81 after the tree; -1.97 at global routing; -1.49 after the repair,-31.6 after the tree; -182.4 at global routing; -89.6 after the repair,-0.33 at global routing; +0.03 after the repair,none (0 after 14 extra rounds),not routed yet,not counted,not counted,"138 repair buffers, 167 hold buffers at global routing; band 215.46 um"
+route-45,9a42c88,GDS and whole sign-off (SIGNOFF FAIL: 24 passed; routing and LVS pass but for route-44 pending rows; open slack electrical; clocks 2 pins),-2.381 (signoff slow func); -0.81 after the tree; -1.49 after the repair at global routing,-262.2 (signoff); -31.6 after the tree; -89.6 after the repair,-0.108 (signoff slow); -0.104 (signoff fast),none (0 after 14 extra rounds),0 (router); signoff routing lvs drc antenna pass,893356 (signoff cell_area_um2),not counted,channel S 120 um; 138 repair and 167 hold buffers at global routing; detailed routing 134 min at 8 threads; antenna 300 -> 18 -> 2 -> 0
 grt-final-1,9a42c88 (final revision: make final-layout FINAL_STAGE=grt),global routing (no repair: overflow left),-2.38 after the tree; -6.22 at global routing,-978.9 after the tree; -2864.0 at global routing,-2.87 at global routing,18 after 40 rounds (channel R),not routed,1055188 (check-place),not counted,final revision with the meter patches; utilization 54.9 %; 1738 hold buffers at the tree; worst paths meter charge (295 endpoints) and gate list (318)

@@ -4,16 +4,16 @@ chabazite,bench_header_interval_cycles,5
 chabazite,bench_verdict_latency_cycles,23
 chabazite,bench_workload_end_ns,205165
 chabazite,bench_workload_start_ns,104234
-chabazite,cell_area_um2,883803
+chabazite,cell_area_um2,893356
 chabazite,core_area_um2,3.26999e+06
 chabazite,die_area_um2,3.28498e+06
-chabazite,excepted_endpoints,12010
+chabazite,excepted_endpoints,11969
 chabazite,exceptions,22
-chabazite,hold_slack_ns,-0.17833
+chabazite,hold_slack_ns,-0.107874
 chabazite,max_delays_ns,26.72
 chabazite,period_ns,6.72
-chabazite,power_mw,14.2851
-chabazite,setup_slack_ns,-3.32395
+chabazite,power_mw,14.5693
+chabazite,setup_slack_ns,-2.38138
 chabazite,synth_cells,41826
-chabazite,timed_endpoints,31187
-chabazite,wire_length_um,4.8018e+06
+chabazite,timed_endpoints,31167
+chabazite,wire_length_um,4.85373e+06
