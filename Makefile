@@ -85,9 +85,9 @@ final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
 	  $(ORFS) do-finish do-gds)
 
-# Slew, capacitance and hold repair on the routed database, routed again incrementally.
-# Not yet part of the chain to the GDS: in run route-37 its incremental global routing
-# ran single-threaded for 35 minutes without finishing and was stopped.
+# Slew, capacitance, setup and hold repair on the routed database, routed again.
+# Not yet part of the chain to the GDS: detailed routing of the changed nets on route-45's
+# database did not converge (733,713 violations after two iterations, runs/route-45.rst).
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco_after.spef,\
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)

@@ -1,5 +1,5 @@
-# ECO on the routed database: slew, capacitance and hold repair with extracted parasitics,
-# then incremental routing. Run in the flow's environment (make eco); it reads the routed
+# ECO on the routed database: slew, capacitance, setup and hold repair with extracted parasitics,
+# then routing of the changed nets. Run in the flow's environment (make eco); it reads the routed
 # and filled database and writes 5_route.odb, from which the finish stage takes the GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -44,38 +44,77 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 
-# Incremental global routing works on the router's own grid, which a database read from disk
-# does not hold, so a full run comes first. It does not solve the stall yet: on route-38 the
-# full run found no demand (every net already had its wires), and the incremental routing of
-# the 3,260 changed nets then spent more than 30 min in the router's maze stage.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 
+# Detailed routing refuses to read back some wires that it wrote itself (DRT-1010, a
+# non-orthogonal wire). In two trials on route-44's database it refused 87 and then 77 other
+# nets, and each of them had an extended point in its wire, as 2,556 nets have.
+# Those nets are routed again with the changed ones.
+proc has_extended_point {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # nets whose pins changed or moved lose their wires and are routed again
 set rerouted 0
+set extended 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
-    continue
-  }
   set wire [$net getWire]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    if {$wire eq "NULL" || ![has_extended_point $wire]} {
+      continue
+    }
+    incr extended
+  }
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr rerouted
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: $rerouted nets to route again, $extended of them with unchanged pins and an extended point"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Global routing leaves nets that have wires as they are, so one full run routes the changed
+# nets alone. The incremental routing used before stalled: on route-38 it spent more than
+# 30 min in the router's maze stage on the 3,260 changed nets.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+# should detailed routing still refuse a wire, that net loses it and routing runs again once
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$drt_args} message]
+set drt_log [utl::teeStringEnd]
+if {$failed} {
+  set refused {}
+  foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $drt_log] {
+    dict set refused $name 1
+  }
+  if {[dict size $refused] == 0} {
+    error $message
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[dict exists $refused [string map {\\ ""} [$net getName]]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: detailed routing refused [dict size $refused] nets, $cleared of them lose their wires"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_refused.rpt
+  detailed_route {*}$drt_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
