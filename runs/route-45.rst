@@ -117,7 +117,7 @@ The ECO stage (flow/eco.tcl) was changed to route the changed nets by one full g
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.96, 104.16) end=(5.76, 104.58), layer Metal3 on net ring_out_valid
 
-The router refused 87 nets of its own routed database, and after those lost their wires it refused 77 others in its first iteration. Every refused net has an extended point in its wire, as 2,556 nets have, so the stage now reroutes those too. On a copy of route-45's routed database (extracted: setup -1.87 ns, hold -0.21 ns at the flow's corners) that made 5,601 nets to route again, and detailed routing stood at 763,065 and 733,713 violations after its first two iterations (10.5 min each on 6 threads). It was stopped as not converging, so the stage remains outside the chain to the GDS.
+The router refused 87 nets of its own routed database, and after those lost their wires it refused 77 others in its first iteration. Every refused net has an extended point in its wire, as 2,556 nets have, so the stage now reroutes those too. On a copy of route-45's routed database (extracted: setup -1.87 ns, hold -0.21 ns at the flow's corners) that made 5,601 nets to route again, and detailed routing stood at 763,065 and 733,713 violations after its first two iterations (10.5 min each on 6 threads). It was stopped as not converging, so the stage remains outside the chain to the GDS. A check afterwards showed that the global routing of changed nets leaves the other nets' guides in the database (46,244 nets with guides before and after), so lost guides are not the cause; the cause was not found in this session.
 
 Not done
 --------
