@@ -2690,8 +2690,11 @@ package chabazite_bench_pkg;
       bit [1:0] status;
       longint unsigned base;
       longint unsigned restart;
+      longint unsigned rollover;
       int resync_before;
       int sync_before;
+      int open_before;
+      int closed_before;
       min_checks = 600;
       direct_forest(16'h00FF);
       for (int slot = 0; slot < 8; slot++) begin
@@ -2773,6 +2776,32 @@ package chabazite_bench_pkg;
       wait_cycles(1000);
       stop_traffic();
       intent(verdicts_sync > sync_before + 100, "verdicts in synchronization after a second boundary");
+
+      // base in the last second before the seconds' low 24 bits roll over, so that entry 2's switch time,
+      // formed from entry 1's, carries into bit 24. A lost carry puts it 2^24 s in the past.
+      write_register(REG_CONTROL, 64'h1);
+      write_word(TARGET_GATE_LIST, 16'd0, gate_entry(32'h0000_000F, 32'd500));
+      write_word(TARGET_GATE_LIST, 16'd1, gate_entry(32'h0000_00F0, 32'd700));
+      write_word(TARGET_GATE_LIST, 16'd2, gate_entry(32'h0000_003C, 32'd300));
+      write_word(TARGET_GATE_LIST, 16'd3, gate_entry(32'h0000_00C3, 32'd400));
+      rollover = ((seconds_of_ns(ptp_driven) >> 24) + 64'd1) << 24;
+      jump_time(rollover * NS_PER_SECOND - 64'd30_000);
+      base = rollover * NS_PER_SECOND - 64'd1_000;
+      set_gate_list(base, 64'd2_400, 4);
+      write_register(REG_CONTROL, 64'h3);
+      intent(ptp_driven + 64'd2_000 < base, "base still in the future when the list is enabled");
+      intent(seconds_of_ns(base + 64'd500) % (64'd1 << 24) == 64'hFF_FFFF &&
+             seconds_of_ns(base + 64'd1_200) == rollover, "entry 2's switch time formed across the rollover");
+      run_slots(8, 1'b0, 1000000, 0);
+      cross_switch(base + 64'd1_200, "entry 2 at its switch time across the rollover");
+      sync_before = verdicts_sync;
+      open_before = verdicts_gate_open;
+      closed_before = verdicts_gate_closed;
+      wait_cycles(1000);
+      stop_traffic();
+      intent(verdicts_sync > sync_before + 150, "verdicts in synchronization after the rollover");
+      intent(verdicts_gate_open > open_before + 50 && verdicts_gate_closed > closed_before + 50,
+             "open and closed gates after the rollover");
 
       // a time step inside a core reset: time valid again within its bound, and the list, programmed again,
       // restarts from the new time
