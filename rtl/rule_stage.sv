@@ -288,35 +288,6 @@ module rule_stage #(
     assign hit[b] = rule_valid && word_select != '0 && length <= 6'd32 && ((selected ^ prefix) & mask) == '0;
   end
 
-  // A tree's hits are registered with its candidates' fields and merged one cycle later. In
-  // one cycle, compare and merge missed the period by 2.38 ns at sign-off (run route-45), most
-  // of it in the wires between the four banks. The last tree's merge ends in the hop cycle to
-  // channel S, where the schedule and stream-state reads take it directly.
-  logic [BANKS-1:0]       candidate_hit;
-  logic                   candidate_first;
-  logic [1:0]             candidate_tree;
-  logic [31:0]            candidate_rule;
-  logic [BANKS-1:0][22:0] candidate_fields;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      candidate_hit <= '0;
-      candidate_first <= 1'b0;
-      candidate_tree <= '0;
-    end else begin
-      candidate_hit <= hit;
-      candidate_first <= first_tree;
-      candidate_tree <= tree;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    candidate_rule <= rule_index;
-    for (int b = 0; b < BANKS; b++) begin
-      candidate_fields[b] <= rule_word[b][63:RULE_SCHEDULE_LO];
-    end
-  end
-
   // first match, trees in order, banks in order within a tree
   logic [BANKS-1:0] first_hit;
   logic             tree_hit;
@@ -325,26 +296,29 @@ module rule_stage #(
   logic [22:0]      hit_fields;
   logic [35:0]      running;
   logic [35:0]      merged;
+  logic [64*BANKS-1:0] rule_bits;
+
+  assign rule_bits = rule_word;
 
   always_comb begin
-    first_hit[0] = candidate_hit[0];
-    first_hit[1] = candidate_hit[1] && !candidate_hit[0];
-    first_hit[2] = candidate_hit[2] && candidate_hit[1:0] == '0;
-    first_hit[3] = candidate_hit[3] && candidate_hit[2:0] == '0;
-    tree_hit = candidate_hit != '0;
+    first_hit[0] = hit[0];
+    first_hit[1] = hit[1] && !hit[0];
+    first_hit[2] = hit[2] && hit[1:0] == '0;
+    first_hit[3] = hit[3] && hit[2:0] == '0;
+    tree_hit = hit != '0;
     hit_bank = {first_hit[2] || first_hit[3], first_hit[1] || first_hit[3]};
 
     hit_rule = '0;
     hit_fields = '0;
     for (int b = 0; b < BANKS; b++) begin
-      hit_rule = hit_rule | ({8{first_hit[b]}} & candidate_rule[8*b +: 8]);
-      hit_fields = hit_fields | ({23{first_hit[b]}} & candidate_fields[b]);
+      hit_rule = hit_rule | ({8{first_hit[b]}} & rule_index[8*b +: 8]);
+      hit_fields = hit_fields | ({23{first_hit[b]}} & rule_bits[64*b+RULE_SCHEDULE_LO +: 64-RULE_SCHEDULE_LO]);
     end
 
-    if (running[35] && !candidate_first) begin
+    if (running[35] && !first_tree) begin
       merged = running;
     end else begin
-      merged = {tree_hit, {2{tree_hit}} & candidate_tree, hit_bank, hit_rule, hit_fields};
+      merged = {tree_hit, {2{tree_hit}} & tree, hit_bank, hit_rule, hit_fields};
     end
   end
 
@@ -356,28 +330,34 @@ module rule_stage #(
     end
   end
 
-  // the match result is valid in the cycle after the last tree's hits, in which it is read
-  assign match_matched = merged[35];
-  assign match_tree = merged[34:33];
-  assign match_bank = merged[32:31];
-  assign match_rule = merged[30:23];
-  assign match_action = merged[22:19];
-  assign match_meter = merged[18:16];
-  assign match_stream = merged[15:8];
-  assign match_schedule = merged[7:0];
-
-  // header fields of the match, held for the next slot. They come from the key of the last
-  // tree's edge, so this is an enable flop; behind a clock gate, zero-delay simulation would
-  // load it after the key register has moved on.
+  // match bundle, held for the next slot. It takes the running match and the key of the
+  // same edge, so it is an enable flop; behind a clock gate, zero-delay simulation would
+  // load it after running and the key register have moved on.
   always_ff @(posedge clk) begin
     if (last_tree || reset) begin
       if (reset) begin
         match_valid <= 1'b0;
+        match_matched <= 1'b0;
+        match_tree <= '0;
+        match_bank <= '0;
+        match_rule <= '0;
+        match_action <= '0;
+        match_meter <= '0;
+        match_stream <= '0;
+        match_schedule <= '0;
         match_rtag <= 1'b0;
         match_sequence <= '0;
         match_length <= '0;
       end else begin
         match_valid <= key_valid;
+        match_matched <= merged[35];
+        match_tree <= merged[34:33];
+        match_bank <= merged[32:31];
+        match_rule <= merged[30:23];
+        match_action <= merged[22:19];
+        match_meter <= merged[18:16];
+        match_stream <= merged[15:8];
+        match_schedule <= merged[7:0];
         match_rtag <= key[RTAG_PRESENT_BIT];
         match_sequence <= key[239:224];
         match_length <= key[255:240];
