@@ -147,4 +147,39 @@ The revised architecture was reviewed again in the same way. All six cases held,
      - Cycle *n* starts exactly at base + n x cycle time. An entry that would run past the cycle end is cut there, and a list shorter than the cycle holds its last entry's gate states to the end.
      - ptp (intervals short of and beyond the cycle). Fixed, passes in run bench-rtl-3.
 
+Review of the delayed rule merge
+================================
+
+A change after the RTL freeze (commit 4b2fb63) registered each tree's four hits with their candidates' fields and merged them one edge later, so that the last tree's merge fell in the cycle that ends at edge 2D + 6 and carries the match from channel R to channel S. It was reviewed in the same way from the requirements, the architecture and a description of the change, and then taken through global routing in run grt-46. The change was withdrawn (commit b50d670), and the frozen RTL stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - A header's first match is in tree 3, and its stream's counters are in the stream-state macros of row 1. The tree-3 hits registered in channel R at edge 2D + 5 select the stream index, which must reach the macros' address and enable pins, whose clock is 0.5 ns early and whose enables need up to 0.97 ns of setup, over about 1.2 mm or more. The hop had a whole cycle before the change.
+     - Serious
+     - Not resolved, so the change was withdrawn. Keeping the latency, the enables would have to come from registers next to each macro and read the tables for every live header whether or not a rule matched.
+     - grt-46: +0.31 ns after the tree on the worst path to those pins, -3.36 ns to a stream-state macro's enable at global routing, which skipped its repair. Whether the hop closes after repair was not shown.
+   * - R25
+     - A core reset between edges 2D + 5 and 2D + 6 changes the merged schedule and stream indexes, and with them the macro pins, between clock edges, if the new registers take a reset that asserts asynchronously.
+     - Serious
+     - None needed. Every register of the core domain takes the synchronizer's reset synchronously, on assertion and on release (Chabazite-CLS specification, section Resets), the new registers too.
+     - core_reset
+   * - R26
+     - The candidate registers load in every cycle, so the merged match flag is also high in the cycle after edge 2D + 6, when the stream-state macros' port A belongs to the ring and the ager.
+     - Lower
+     - None needed. The schedule and stream-state enables and address selects are qualified by the decision stage's registered phase bit for edge 2D + 6.
+     - ager, update
+   * - R27
+     - The documents would disagree on whether the cycle that ends at edge 2D + 6 holds logic.
+     - Lower
+     - Moot after the change was withdrawn.
+     - none
+
 The last column names the testbench run or the flow step that exercises each case. In the first review it records coverage, not a result, and the results are kept in the run records. In the second review it also gives the status and the run that showed it. The testbench runs at ``TREE_DEPTH`` 7 only, so depth 6 rests on the phases being derived from the parameter and is not simulated.
