@@ -56,3 +56,4 @@ route-44,9d9d185 with the flow of 868bef0,GDS and whole sign-off (SIGNOFF FAIL: 
 route-45,9a42c88,GDS and whole sign-off (SIGNOFF FAIL: 24 passed; routing and LVS pass but for route-44 pending rows; open slack electrical; clocks 2 pins),-2.381 (signoff slow func); -0.81 after the tree; -1.49 after the repair at global routing,-262.2 (signoff); -31.6 after the tree; -89.6 after the repair,-0.108 (signoff slow); -0.104 (signoff fast),none (0 after 14 extra rounds),0 (router); signoff routing lvs drc antenna pass,893356 (signoff cell_area_um2),not counted,channel S 120 um; 138 repair and 167 hold buffers at global routing; detailed routing 134 min at 8 threads; antenna 300 -> 18 -> 2 -> 0
 grt-final-1,9a42c88 (final revision: make final-layout FINAL_STAGE=grt),global routing (no repair: overflow left),-2.38 after the tree; -6.22 at global routing,-978.9 after the tree; -2864.0 at global routing,-2.87 at global routing,18 after 40 rounds (channel R),not routed,1055188 (check-place),not counted,final revision with the meter patches; utilization 54.9 %; 1738 hold buffers at the tree; worst paths meter charge (295 endpoints) and gate list (318)
 grt-46,4b2fb63 (withdrawn in b50d670),global routing (no repair: overflow left),-0.41 after the tree; -2.98 at global routing,-5.17 after the tree; -205.6 at global routing,-0.60 at global routing,11 after 40 rounds (x 785-792 um),not routed,not counted,not counted,rule stage merge one cycle later; worst path after the tree moved to the tree levels; edge-20 hop to the stream-state enables -3.36 at global routing through an unrepaired buf_1
+grt-47,f7f8e82 with functional loads moved off hold buffers in post_cts (not kept),global routing with repair,-0.81 after the tree; -1.52 after the repair at global routing,-25.2 after the tree; -156.0 after the repair,-0.25 after the repair at global routing,0,not routed,not counted,not counted,41 loads moved and 33 hold buffers added at the tree; the tree key path to level 2 left the list; worse than route-45 at global routing
