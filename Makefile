@@ -85,12 +85,25 @@ final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
 	  $(ORFS) do-finish do-gds)
 
-# Slew, capacitance, setup and hold repair on the routed database, routed again.
-# Not yet part of the chain to the GDS: detailed routing of the changed nets on route-45's
-# database did not converge (733,713 violations after two iterations, runs/route-45.rst).
+# Slew, capacitance, setup and hold repair on the routed database. The repaired placement is
+# routed again from global routing in a work folder of its own, which takes this folder's
+# results and stamps up to the clock tree, with the ECO's database as the clock tree's.
+ECO_WORK ?= $(WORK)_eco
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chabazite/base
 eco: route
-	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco_after.spef,\
+	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,\
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	if ! cmp -s $(STAMPS)/eco.sha $(ECO_WORK)/stamps/eco.sha; then \
+	  rm -rf $(ECO_WORK); \
+	  mkdir -p $(ECO_WORK)/stamps $(ECO_RESULTS); \
+	  cp -a $(RESULTS)/. $(ECO_RESULTS)/; \
+	  cp -a $(WORK)/objects $(ECO_WORK)/; \
+	  cp $(RESULTS)/5_4_eco.odb $(ECO_RESULTS)/4_cts.odb; \
+	  cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/4_cts.sdc; \
+	  cp $(STAMPS)/synth.sha $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha $(ECO_WORK)/stamps/; \
+	  cp $(STAMPS)/eco.sha $(ECO_WORK)/stamps/; \
+	fi
+	$(MAKE) final WORK=$(ECO_WORK)
 
 # the final revision's layout, from the sources that final-src writes, in a work folder of its own
 FINAL_WORK ?= build/final_flow
