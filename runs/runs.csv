@@ -57,3 +57,4 @@ route-45,9a42c88,GDS and whole sign-off (SIGNOFF FAIL: 24 passed; routing and LV
 grt-final-1,9a42c88 (final revision: make final-layout FINAL_STAGE=grt),global routing (no repair: overflow left),-2.38 after the tree; -6.22 at global routing,-978.9 after the tree; -2864.0 at global routing,-2.87 at global routing,18 after 40 rounds (channel R),not routed,1055188 (check-place),not counted,final revision with the meter patches; utilization 54.9 %; 1738 hold buffers at the tree; worst paths meter charge (295 endpoints) and gate list (318)
 grt-46,4b2fb63 (withdrawn in b50d670),global routing (no repair: overflow left),-0.41 after the tree; -2.98 at global routing,-5.17 after the tree; -205.6 at global routing,-0.60 at global routing,11 after 40 rounds (x 785-792 um),not routed,not counted,not counted,rule stage merge one cycle later; worst path after the tree moved to the tree levels; edge-20 hop to the stream-state enables -3.36 at global routing through an unrepaired buf_1
 grt-47,f7f8e82 with functional loads moved off hold buffers in post_cts (not kept),global routing with repair,-0.81 after the tree; -1.52 after the repair at global routing,-25.2 after the tree; -156.0 after the repair,-0.25 after the repair at global routing,0,not routed,not counted,not counted,41 loads moved and 33 hold buffers added at the tree; the tree key path to level 2 left the list; worse than route-45 at global routing
+eco-45,bc02f94 on route-45 (9d9d185; flow 9a42c88),GDS and sign-off (routing drc lvs power ir clocks not reported when recorded),-2.175 (signoff slow func); -0.85 after the repair at global routing,-183.1 (signoff); -32.0 after the repair at global routing,-0.149 (signoff slow); -0.125 (signoff fast),0 after 18 rounds,0 (router); antenna 188 16 3 2 1 then 0 (signoff antenna pass),not measured,not counted,repair with extracted parasitics on the routed database (220 + 150 hold buffers; 318 resized) then every net routed again; 161 slew and 38 capacitance misses

@@ -21,7 +21,7 @@ Figures are from the run named beside each, and each run record names the commit
 | Core clock, slow corner with OCV | 6.72 ns | setup misses by 2.38 ns on 515 endpoints (TNS -262.2 ns), extracted parasitics; repaired at global routing, not after routing | route-45 sign-off |
 | Hold, every corner | 0 ns | misses by 0.108 ns on 6 endpoints at the slow corner and 0.104 ns on 46 at the fast corner, from the scan_in ports | route-45 sign-off |
 | Slew and capacitance | 1 ns, 300 fF | 791 pins over the slew limit and 80 over the capacitance limit at the slow corner | route-45 sign-off |
-| Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); placement parasitics | route-45, grt-42 |
+| Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); placement parasitics. The withdrawn delayed rule merge reached -0.41 ns (grt-46) | route-45, grt-42, grt-46 |
 | Clock tree fanout and register clock slew | 8 loads, 150 ps | fanout met; clock slew 190.7 ps on 2 of 7,226 register clock pins at the typical corner (route-44 met both) | route-45 sign-off |
 | Global routing overflow | none | none for the frozen RTL with channel S at 120 um, after 14 extra rounds; 206 units in channel S at 105 um | route-45, route-44 |
 | DRC, LVS, routing, antennas | clean | clean (DRC density not checked; LVS with the SRAMs as the kit's black boxes) | route-45 sign-off |
@@ -38,7 +38,7 @@ The design is not signed off. The base RTL is frozen at commit 9d9d185 (specific
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
-- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`make ci` passed on d40d858 in a clean worktree with an empty HOME, 12 min).
+- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`make ci` passed on f7f8e82 in a clean worktree with an empty HOME, 13 min). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
 - Global routing of the frozen RTL without overflow (route-45, channel S at 120 um), with the repair at global routing back in the flow (setup -1.97 to -1.49 ns, hold -0.33 to +0.03 ns with global routing parasitics).
 - Layout of the frozen RTL through GDS without routing, antenna, DRC or LVS violations (route-45), and the same for the base before the last RTL changes (route-36, route-37).
 - Equivalence, gate-level simulation, crossings, IR drop, power, placement, grid and macro checks pass in sign-off on route-45.
@@ -47,9 +47,10 @@ Closed:
 
 Open:
 - Setup at the slow corner after routing: -2.38 ns on 515 endpoints in route-45's sign-off (-3.32 ns in route-44), worst from a rule bank's word select through the key word mux and the compare into the first-match register. 791 pins are over the slew limit and 80 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) against the target of about -0.34 ns, on the rule stage's first match and tree level 2's compare.
+- A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
 - Hold: -0.108 ns at the slow corner and -0.104 ns at the fast corner, from the scan_in ports into scan inputs (route-45).
 - Register clock slew: 2 of 7,226 register clock pins at 190.7 ps against 150 ps at the typical corner (route-45).
-- The ECO stage (`make eco`) is not in the chain to the GDS. Its repair with extracted parasitics runs, and a full global routing of the changed nets now finishes in minutes where the incremental one stalled, but detailed routing on a routed database does not: it refuses some of its own wires (DRT-1010), and with the 5,601 nets rerouted on route-45's database it stood at 733,713 violations after two iterations and was stopped (runs/route-45.rst).
+- The ECO stage (`make eco`, commit bc02f94) is not yet in the chain to the GDS. It now repairs with extracted parasitics and routes every net again from global routing. On route-45's database (run eco-45) it routed without violations, and sign-off read setup -2.175 ns on 404 endpoints (TNS -183.1 ns, against -2.381 ns, 515 and -262.2 ns), 161 slew and 38 capacitance misses (against 791 and 80), and hold -0.149 ns from the scan_in ports. The rest of that sign-off run had not reported when this was written (runs/eco-45.rst), so the figures in the table above stay route-45's.
 - The final revision is placed and globally routed on the base's floorplan (run grt-final-1), but not routed: 54.9 % utilization against 52 %, setup -2.38 ns after the tree (the meter charge path and the gate list), 18 units of overflow in channel R.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
@@ -68,7 +69,7 @@ Tools needed beyond the checkout: the sign-off command `signoff` (the project's 
 | `make check-place`, `make check-place-bad` | floorplan and scan targets on a placed database, and the check refusing a configuration that routes above Metal5 |
 | `make check-clock`, `make check-clock-bad` | SRAM clock offset and port register arrivals after the tree, and the check failing against a planned offset of 2 ns |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage; a stage runs again only when the content of its inputs changes |
-| `make eco` | slew, capacitance, setup and hold repair on the routed database with incremental routing (not yet finishing, see Status) |
+| `make eco` | slew, capacitance, setup and hold repair with extracted parasitics on the routed database, then routing of every net again from global routing in ECO_WORK (build/flow_eco) |
 | `make final-src` | the final revision's sources: the base's RTL and testbench with the patches in eco/, in build/final/src |
 | `make final-layout` | the final revision's flow from those sources in build/final_flow, to the stage that FINAL_STAGE names (final by default) |
 | `make power-sources` | the power feed points in signoff/chabazite.toml, from the block's grid |
