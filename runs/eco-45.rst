@@ -74,4 +74,4 @@ Sign-off
      - 791, 80
      - 161, 38
 
-Later in the same run, routing, LVS, IR drop, power, gate-level simulation, mutants and the constraint groups passed, and clocks stayed open on the same 2 register clock pins as route-45 (196.16 ps against 150 ps at the typical corner, ``u_rule.gen_bank[1].prefix[5]``). DRC had not reported when this record was written. Hold from the scan_in ports got worse, since the ECO's hold repair did not reach the input ports' paths in shift timing.
+Later in the same run, routing, LVS, IR drop, power, gate-level simulation, mutants and the constraint groups passed, and clocks stayed open on the same 2 register clock pins as route-45 (196.16 ps against 150 ps at the typical corner, ``u_rule.gen_bank[1].prefix[5]``). DRC passed too, and the run ended as SIGNOFF OPEN with 26 groups passed and slack, clocks and electrical open. Its figures are recorded in runs/signoff.csv. Hold from the scan_in ports got worse, since the ECO's hold repair did not reach the input ports' paths in shift timing.

@@ -4,16 +4,16 @@ chabazite,bench_header_interval_cycles,5
 chabazite,bench_verdict_latency_cycles,23
 chabazite,bench_workload_end_ns,205165
 chabazite,bench_workload_start_ns,104234
-chabazite,cell_area_um2,893356
+chabazite,cell_area_um2,907055
 chabazite,core_area_um2,3.26999e+06
 chabazite,die_area_um2,3.28498e+06
-chabazite,excepted_endpoints,11969
+chabazite,excepted_endpoints,12063
 chabazite,exceptions,22
-chabazite,hold_slack_ns,-0.107874
+chabazite,hold_slack_ns,-0.148876
 chabazite,max_delays_ns,26.72
 chabazite,period_ns,6.72
-chabazite,power_mw,14.5693
-chabazite,setup_slack_ns,-2.38138
+chabazite,power_mw,14.6449
+chabazite,setup_slack_ns,-2.17463
 chabazite,synth_cells,41826
-chabazite,timed_endpoints,31167
-chabazite,wire_length_um,4.85373e+06
+chabazite,timed_endpoints,31214
+chabazite,wire_length_um,4.89686e+06

@@ -50,7 +50,7 @@ Open:
 - A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
 - Hold: -0.108 ns at the slow corner and -0.104 ns at the fast corner, from the scan_in ports into scan inputs (route-45).
 - Register clock slew: 2 of 7,226 register clock pins at 190.7 ps against 150 ps at the typical corner (route-45).
-- The ECO stage (`make eco`, commit bc02f94) is not yet in the chain to the GDS. It now repairs with extracted parasitics and routes every net again from global routing. On route-45's database (run eco-45) it routed without violations, and sign-off read setup -2.175 ns on 404 endpoints (TNS -183.1 ns, against -2.381 ns, 515 and -262.2 ns), 161 slew and 38 capacitance misses (against 791 and 80), and hold -0.149 ns from the scan_in ports. Routing, LVS and IR drop passed in that run, clocks stayed open on the same 2 pins, and DRC had not reported when this was written (runs/eco-45.rst), so the figures in the table above stay route-45's.
+- The ECO stage (`make eco`, commit bc02f94) is not yet in the chain to the GDS. It now repairs with extracted parasitics and routes every net again from global routing. On route-45's database (run eco-45) it routed without violations, and sign-off read setup -2.175 ns on 404 endpoints (TNS -183.1 ns, against -2.381 ns, 515 and -262.2 ns), 161 slew and 38 capacitance misses (against 791 and 80), and hold -0.149 ns from the scan_in ports. Routing, LVS and IR drop passed in that run, DRC passed, and clocks stayed open on the same 2 pins (SIGNOFF OPEN, 26 groups passed, runs/eco-45.rst and runs/signoff.csv). The ECO stage is not yet in the chain that `make signoff` runs, so the figures in the table above stay route-45's.
 - The final revision is placed and globally routed on the base's floorplan (run grt-final-1), but not routed: 54.9 % utilization against 52 %, setup -2.38 ns after the tree (the meter charge path and the gate list), 18 units of overflow in channel R.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
