@@ -32,11 +32,11 @@ FINAL_INPUTS = flow/route.mk
 # differs from its stamp; file dates play no part, so a fresh checkout rebuilds nothing.
 # The commands of a stage are joined by ';' under -e, never by '&&', so that a failing
 # step stops the stage before its stamp is written.
-# $(1) stage, $(2) previous stage, $(3) inputs, $(4) product, $(5) command
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) product, $(5) command, $(6) settings
 define run_stage
 mkdir -p $(STAMPS)
 sha256sum $(3) > $(STAMPS)/$(1).inputs
-echo "tools $$(yosys -V) $$(openroad -version 2>/dev/null | head -1) args $(ORFS_ARGS)" >> $(STAMPS)/$(1).inputs
+echo "tools $$(yosys -V) $$(openroad -version 2>/dev/null | head -1) args $(ORFS_ARGS)$(if $(6), $(6))" >> $(STAMPS)/$(1).inputs
 cat $(if $(2),$(STAMPS)/$(2).sha) $(STAMPS)/$(1).inputs | sha256sum | cut -c1-64 > $(STAMPS)/$(1).want
 if [ -f $(4) ] && cmp -s $(STAMPS)/$(1).want $(STAMPS)/$(1).sha; then \
   echo "$(1): inputs unchanged"; \
@@ -85,23 +85,40 @@ final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
 	  $(ORFS) do-finish do-gds)
 
-# Slew, capacitance, setup and hold repair on the routed database. The repaired placement is
-# routed again from global routing in a work folder of its own, which takes this folder's
-# results and stamps up to the clock tree, with the ECO's database as the clock tree's.
+# Slew, capacitance, setup and hold repair on the routed database, on sign-off's parasitics of
+# it. The repaired placement is routed again in a work folder of its own (ECO_WORK), which
+# takes this folder's results and stamps up to global routing (ECO_ROUTE guides) or up to
+# the clock tree (ECO_ROUTE global), with the ECO's database in place of that stage's.
 ECO_WORK ?= $(WORK)_eco
+ECO_ROUTE ?= guides
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chabazite/base
-eco: route
-	$(call run_stage,eco,route,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,\
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
-	if ! cmp -s $(STAMPS)/eco.sha $(ECO_WORK)/stamps/eco.sha; then \
+ECO_PARASITICS = $(WORK)/signoff_parasitics
+eco: final
+	if [ ! -f $(ECO_PARASITICS)/stamp ] || ! cmp -s $(STAMPS)/final.sha $(ECO_PARASITICS)/stamp; then \
+	  rm -rf $(ECO_PARASITICS); \
+	  signoff run signoff/chabazite.toml --only parasitics --out $(ECO_PARASITICS) -D layout=$(WORK); \
+	  cp $(STAMPS)/final.sha $(ECO_PARASITICS)/stamp; \
+	fi
+	$(call run_stage,eco,final,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,\
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_PARASITICS=$(abspath $(ECO_PARASITICS))/parasitics ECO_ROUTE=$(ECO_ROUTE) \
+	    CHABAZITE_SDC=$(abspath $(SDC_FILE)),ECO_ROUTE=$(ECO_ROUTE))
+	if ! cmp -s $(STAMPS)/eco.sha $(ECO_WORK)/stamps/source.sha; then \
 	  rm -rf $(ECO_WORK); \
 	  mkdir -p $(ECO_WORK)/stamps $(ECO_RESULTS); \
 	  cp -a $(RESULTS)/. $(ECO_RESULTS)/; \
+	  rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/route.guide; \
 	  cp -a $(WORK)/objects $(ECO_WORK)/; \
-	  cp $(RESULTS)/5_4_eco.odb $(ECO_RESULTS)/4_cts.odb; \
-	  cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/4_cts.sdc; \
 	  cp $(STAMPS)/synth.sha $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha $(ECO_WORK)/stamps/; \
-	  cp $(STAMPS)/eco.sha $(ECO_WORK)/stamps/; \
+	  if [ $(ECO_ROUTE) = guides ]; then \
+	    cp $(RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_1_grt.odb; \
+	    cp $(RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_1_grt.sdc; \
+	    cp $(STAMPS)/grt.sha $(ECO_WORK)/stamps/; \
+	  else \
+	    cp $(RESULTS)/5_4_eco.odb $(ECO_RESULTS)/4_cts.odb; \
+	    cp $(RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/4_cts.sdc; \
+	  fi; \
+	  cp $(STAMPS)/eco.sha $(ECO_WORK)/stamps/source.sha; \
 	fi
 	$(MAKE) final WORK=$(ECO_WORK)
 
@@ -174,9 +191,9 @@ check-clock-bad:
 
 # the whole sign-off: every stage from a clean checkout to GDS, the sign-off command, and
 # the project's own checks on the final database, each with its failing case
-FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 .PHONY: signoff own-checks
-signoff: final
+signoff: eco
 	status=0; signoff run signoff/chabazite.toml -j 8 --record || status=$$?; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
