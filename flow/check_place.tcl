@@ -7,7 +7,7 @@ set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(SDC_FILE)}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 puts "check: $database against $sdc_file"
 
 set failures {}
