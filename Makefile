@@ -87,10 +87,12 @@ final: route
 
 # Slew, capacitance, setup and hold repair on the routed database, on sign-off's parasitics of
 # it. The repaired placement is routed again in a work folder of its own (ECO_WORK), which
-# takes this folder's results and stamps up to global routing (ECO_ROUTE guides) or up to
-# the clock tree (ECO_ROUTE global), with the ECO's database in place of that stage's.
+# takes this folder's results and stamps up to the clock tree (ECO_ROUTE global) or up to
+# global routing (ECO_ROUTE guides), with the ECO's database in place of that stage's.
+# Detailed routing on the old guides ended 2 ns worse and with an antenna miss (run eco-49),
+# so global routing runs again by default (run eco-50).
 ECO_WORK ?= $(WORK)_eco
-ECO_ROUTE ?= guides
+ECO_ROUTE ?= global
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chabazite/base
 ECO_PARASITICS = $(WORK)/signoff_parasitics
 eco: final

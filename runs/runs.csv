@@ -58,3 +58,4 @@ grt-final-1,9a42c88 (final revision: make final-layout FINAL_STAGE=grt),global r
 grt-46,4b2fb63 (withdrawn in b50d670),global routing (no repair: overflow left),-0.41 after the tree; -2.98 at global routing,-5.17 after the tree; -205.6 at global routing,-0.60 at global routing,11 after 40 rounds (x 785-792 um),not routed,not counted,not counted,rule stage merge one cycle later; worst path after the tree moved to the tree levels; edge-20 hop to the stream-state enables -3.36 at global routing through an unrepaired buf_1
 grt-47,f7f8e82 with functional loads moved off hold buffers in post_cts (not kept),global routing with repair,-0.81 after the tree; -1.52 after the repair at global routing,-25.2 after the tree; -156.0 after the repair,-0.25 after the repair at global routing,0,not routed,not counted,not counted,41 loads moved and 33 hold buffers added at the tree; the tree key path to level 2 left the list; worse than route-45 at global routing
 eco-45,bc02f94 on route-45 (9d9d185; flow 9a42c88),GDS and sign-off (routing drc lvs power ir clocks not reported when recorded),-2.175 (signoff slow func); -0.85 after the repair at global routing,-183.1 (signoff); -32.0 after the repair at global routing,-0.149 (signoff slow); -0.125 (signoff fast),0 after 18 rounds,0 (router); antenna 188 16 3 2 1 then 0 (signoff antenna pass),not measured,not counted,repair with extracted parasitics on the routed database (220 + 150 hold buffers; 318 resized) then every net routed again; 161 slew and 38 capacitance misses
+grt-48,2270327 (frozen RTL 9d9d185; synthesis and floorplan of route-45),global routing (no repair: overflow left),-1.12 after the tree (fitted parasitics); -4.18 at global routing,-129.4 after the tree; -803.1 at global routing,-1.14 at global routing,2 after 40 rounds (x 785-792 um),not routed,not counted,not counted,wire parasitics fitted to sign-off's extraction; route-45's tree database reads -1.80/-314.3 with the same parasitics; a trial repair with the overflow left stopped with GRT-0232
