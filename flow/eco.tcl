@@ -34,7 +34,12 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 if {$::env(ECO_ROUTE) eq "guides"} {
   global_route -start_incremental
 }
+# the SDC holds test_mode at its functional value, which leaves the nets of the reset bypass
+# constant and outside repair_design; their slew and capacitance limits hold in shift mode, and
+# route-45 to eco-50 kept a sg13g2_nand2_1 on 0.49 pF (4.6 ns) there
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 puts "eco: after repair"
