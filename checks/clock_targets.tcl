@@ -64,8 +64,10 @@ result sram_offset [expr {abs($offset - $planned) <= $offset_tolerance}] \
   [format "SRAM pins %.3f to %.3f ns, registers %.3f ns on average, offset %.3f ns, planned %.2f +- %.2f" \
     [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram] $register_mean $offset $planned $offset_tolerance]
 
-# port registers: those that take an input port's data within a few gates (buffers and
-# the synchronous reset), or drive an output port through its buffers
+# port registers: those that take an input port's data within a few gates (the synchronous
+# reset, for example), or drive an output port through its buffers; buffers and the hold
+# repair's delay cells are passed without counting, since the ECO's hold repair puts up to
+# three in front of a port register
 set block [ord::get_db_block]
 # a clock gate has a CLK pin but is not a port register
 proc is_register {inst} {
@@ -73,7 +75,8 @@ proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && ![$master isBlock] && ![string match *lgcp* [$master getName]]}]
 }
 proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
 }
 proc loads_through_buffers {net depth} {
   set found {}
@@ -84,10 +87,11 @@ proc loads_through_buffers {net depth} {
     set inst [$iterm getInst]
     if {[is_register $inst]} {
       lappend found [$inst getName]
-    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+    } elseif {[is_buffer $inst] || ($depth > 0 && ![[$inst getMaster] isBlock])} {
+      set next [expr {[is_buffer $inst] ? $depth : $depth - 1}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[loads_through_buffers [$output getNet] [expr {$depth - 1}]]
+          lappend found {*}[loads_through_buffers [$output getNet] $next]
         }
       }
     }
@@ -102,8 +106,8 @@ proc driver_through_buffers {net depth} {
     set inst [$iterm getInst]
     if {[is_register $inst]} {
       return [list [$inst getName]]
-    } elseif {[is_buffer $inst] && $depth > 0} {
-      return [driver_through_buffers [[$inst findITerm A] getNet] [expr {$depth - 1}]]
+    } elseif {[is_buffer $inst]} {
+      return [driver_through_buffers [[$inst findITerm A] getNet] $depth]
     }
   }
   return {}
