@@ -59,3 +59,6 @@ grt-46,4b2fb63 (withdrawn in b50d670),global routing (no repair: overflow left),
 grt-47,f7f8e82 with functional loads moved off hold buffers in post_cts (not kept),global routing with repair,-0.81 after the tree; -1.52 after the repair at global routing,-25.2 after the tree; -156.0 after the repair,-0.25 after the repair at global routing,0,not routed,not counted,not counted,41 loads moved and 33 hold buffers added at the tree; the tree key path to level 2 left the list; worse than route-45 at global routing
 eco-45,bc02f94 on route-45 (9d9d185; flow 9a42c88),GDS and sign-off (routing drc lvs power ir clocks not reported when recorded),-2.175 (signoff slow func); -0.85 after the repair at global routing,-183.1 (signoff); -32.0 after the repair at global routing,-0.149 (signoff slow); -0.125 (signoff fast),0 after 18 rounds,0 (router); antenna 188 16 3 2 1 then 0 (signoff antenna pass),not measured,not counted,repair with extracted parasitics on the routed database (220 + 150 hold buffers; 318 resized) then every net routed again; 161 slew and 38 capacitance misses
 grt-48,2270327 (frozen RTL 9d9d185; synthesis and floorplan of route-45),global routing (no repair: overflow left),-1.12 after the tree (fitted parasitics); -4.18 at global routing,-129.4 after the tree; -803.1 at global routing,-1.14 at global routing,2 after 40 rounds (x 785-792 um),not routed,not counted,not counted,wire parasitics fitted to sign-off's extraction; route-45's tree database reads -1.80/-314.3 with the same parasitics; a trial repair with the overflow left stopped with GRT-0232
+eco-49,62aad71 on route-45 (9d9d185; flow 9a42c88) with ECO_ROUTE=guides,GDS (sign-off stopped after its first groups),-4.230 (signoff slow func); -1.85 after the repair on sign-off's parasitics,-354.9 (signoff),-0.025 (signoff fast),not measured (old guides kept),0 (router); signoff antenna fails on 1 net,not measured,not counted,repair on sign-off's parasitics (250 + 173 hold buffers; 496 resized) then detailed routing of every net on the old guides; 490 violations in iterations 7 and 8; a new sg13g2_buf_1 on 555 fF on the worst path; not kept
+eco-50,62aad71 on route-45 (9d9d185; flow 9a42c88) with ECO_ROUTE=global,GDS and sign-off,-2.024 (signoff slow func); -0.85 after the repair at global routing,-260.7 (signoff); -68.45 after the repair at global routing,-0.026 (signoff fast; slow met),0,0 (router); antenna 201 18 3 then 0 (signoff antenna and drc pass),not measured,not counted,same repair as eco-49 then every net routed again from global routing; hold from the scan_in ports met; 280 slew and 35 capacitance misses
+eco-51,1ea862b ECO stage on eco-50's database (steps by hand),global routing (no repair: overflow left; stopped),-1.58 after the repair on sign-off's parasitics; -5.20 at global routing (fitted parasitics),-80.3 after the repair; -903.3 at global routing,-0.80 at global routing,4 after 40 rounds (x 785-792 um),not routed,not counted,not counted,second ECO round with test_mode free in repair_design (the reset bypass driver sized up and buffered); new sg13g2_buf_1 of the repair on 276 fF at global routing; stopped before detailed routing

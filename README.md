@@ -8,49 +8,54 @@ The picture is the final database of run route-45 (its view is offset from the d
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`; the sign-off figures below are route-45's, and runs/signoff.csv holds them. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Logic cells, base | about 30,500 (estimate) | 25,634 before scan, tree and repair | synth-rtl-1 |
-| Header interval | 5 cycles | 5.00 | route-45 sign-off (bench) |
-| Verdict latency | 25 cycles or less | 23 | route-45 sign-off (bench) |
-| Testbench | every run passes | 11 of 11 on the RTL and on the synthesized and routed netlists (gate-level simulation) | route-45 sign-off |
-| Mutants | signoff's bars | met; one survivor in control logic (the channel T relay's served flag) | route-45 sign-off |
-| Coverage, lines and branches | 90 % | 99.4 % of lines, 98.9 % of branches | route-45 sign-off |
-| Core clock, slow corner with OCV | 6.72 ns | setup misses by 2.38 ns on 515 endpoints (TNS -262.2 ns), extracted parasitics; repaired at global routing, not after routing | route-45 sign-off |
-| Hold, every corner | 0 ns | misses by 0.108 ns on 6 endpoints at the slow corner and 0.104 ns on 46 at the fast corner, from the scan_in ports | route-45 sign-off |
-| Slew and capacitance | 1 ns, 300 fF | 791 pins over the slew limit and 80 over the capacitance limit at the slow corner | route-45 sign-off |
-| Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); placement parasitics. The withdrawn delayed rule merge reached -0.41 ns (grt-46) | route-45, grt-42, grt-46 |
-| Clock tree fanout and register clock slew | 8 loads, 150 ps | fanout met; clock slew 190.7 ps on 2 of 7,226 register clock pins at the typical corner (route-44 met both) | route-45 sign-off |
-| Global routing overflow | none | none for the frozen RTL with channel S at 120 um, after 14 extra rounds; 206 units in channel S at 105 um | route-45, route-44 |
-| DRC, LVS, routing, antennas | clean | clean (DRC density not checked; LVS with the SRAMs as the kit's black boxes) | route-45 sign-off |
-| Static IR drop | 3 % per rail | 0.072 % on VDD, 0.076 % on VSS, at the 290 feed points | route-45 sign-off |
-| Utilization, cells over core less macros | about 48 % base, 52 % final | 46.5 % base routed; 54.9 % final placed | route-45, grt-final-1 (check-place) |
+| Header interval | 5 cycles | 5.00 | eco-50 sign-off (bench) |
+| Verdict latency | 25 cycles or less | 23 | eco-50 sign-off (bench) |
+| Testbench | every run passes | 11 of 11 on the RTL and on the synthesized and routed netlists (gate-level simulation) | eco-50 sign-off |
+| Mutants | signoff's bars | met; one survivor in control logic (the channel T relay's served flag) | eco-50 sign-off |
+| Coverage, lines and branches | 90 % | 99.4 % of lines, 98.9 % of branches | eco-50 sign-off |
+| Core clock, slow corner with OCV | 6.72 ns | setup misses by 2.02 ns on 553 endpoints (TNS -260.7 ns), extracted parasitics; route-45 missed by 2.38 ns on 515 (TNS -262.2 ns), eco-45 by 2.17 ns on 404 (TNS -183.1 ns) | eco-50 sign-off |
+| Hold, every corner | 0 ns | met at the slow corner; misses by 0.026 ns on 3 endpoints at the fast corner (the channel T relay's write data); the misses from the scan_in ports are gone | eco-50 sign-off |
+| Slew and capacitance | 1 ns, 300 fF | 280 pins over the slew limit and 35 over the capacitance limit at the slow corner (route-45: 791 and 80) | eco-50 sign-off |
+| Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); the platform's wire parasitics, which read about 1 ns better than sign-off on the rule stage. With wire parasitics fitted to sign-off's extraction: -1.12 ns, TNS -129.4 ns (grt-48), where route-45's tree reads -1.80 ns, TNS -314.3 ns. The withdrawn delayed rule merge reached -0.41 ns (grt-46) | route-45, grt-42, grt-48, grt-46 |
+| Clock tree fanout and register clock slew | 8 loads, 150 ps | fanout met; clock slew 209.2 ps on 2 of 7,226 register clock pins at the typical corner (route-45: 190.7 ps; route-44 met both) | eco-50 sign-off |
+| Global routing overflow | none | none for the frozen RTL with channel S at 120 um (route-45, eco-50); 206 units in channel S at 105 um (route-44); 2 and 4 units at x 785 to 792 um in channel S (grt-48, eco-51) | route-45, eco-50, route-44, grt-48, eco-51 |
+| DRC, LVS, routing, antennas | clean | clean (DRC density not checked; LVS with the SRAMs as the kit's black boxes) | eco-50 sign-off |
+| Static IR drop | 3 % per rail | 0.061 % on VDD, 0.080 % on VSS, at the 290 feed points | eco-50 sign-off |
+| Utilization, cells over core less macros | about 48 % base, 52 % final | 47.8 % base routed (46.5 % before the ECO stage); 54.9 % final placed | eco-50, route-45, grt-final-1 (check-place) |
 | Aspect ratio | near 1.4:1, long edge south | 1.399:1 (check-place) | route-45 |
-| SRAM clock offset | about 0.5 ns | 0.450 ns (check-clock, placement parasitics) | route-45 |
-| Port register clock arrival | within 0.25 ns of the mean | 4.056 to 4.219 ns against 4.146 ns, 335 port registers (check-clock, placement parasitics) | route-45 |
+| SRAM clock offset | about 0.5 ns | 0.448 ns (check-clock, placement parasitics; route-45 0.450 ns) | eco-50 |
+| Port register clock arrival | within 0.25 ns of the mean | 4.056 to 4.219 ns against 4.146 ns, 382 port registers (check-clock, placement parasitics); sign-off's port skew at the slow corner 0.426 ns against its bar of 0.5 ns | eco-50 |
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it. The frozen RTL was taken to GDS in runs route-44 and route-45 and judged each time by a whole `signoff run --record` in both modes. route-45 (runs/route-45.rst) has no routing, LVS, DRC or antenna violation; setup, hold, slew, capacitance and the clock slew of two register clock pins stay open, and signoff/pending lists each with its figure. All of the project's own checks pass on route-45.
+The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it. The frozen RTL was taken to GDS in runs route-44 and route-45 and, through the ECO stage on route-45's layout, in eco-45 and eco-50, each judged by a whole `signoff run --record` in both modes. eco-50 (runs/eco-50.rst), the layout that signoff/chabazite.toml now reads (build/flow_eco), has no routing, LVS, DRC or antenna violation; setup, fast-corner hold, slew, capacitance and the clock slew of two register clock pins stay open, and signoff/pending lists each with its figure. All of the project's own checks pass on eco-50's final database (check-clock as changed in commit 9198f52, which now passes the ECO's delay cells).
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
-- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`make ci` passed on f7f8e82 in a clean worktree with an empty HOME, 13 min). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
+- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`.ci/run` passed on 36c1688 in a clean worktree with an empty HOME, 17 min at 4 threads). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
 - Global routing of the frozen RTL without overflow (route-45, channel S at 120 um), with the repair at global routing back in the flow (setup -1.97 to -1.49 ns, hold -0.33 to +0.03 ns with global routing parasitics).
 - Layout of the frozen RTL through GDS without routing, antenna, DRC or LVS violations (route-45), and the same for the base before the last RTL changes (route-36, route-37).
-- Equivalence, gate-level simulation, crossings, IR drop, power, placement, grid and macro checks pass in sign-off on route-45.
-- The project's own checks on route-45's final database: four-state check, scan shift through all nine chains, check-place (utilization 46.5 %), clock targets and power feed points pass, each with its failing case.
+- Equivalence, gate-level simulation, crossings, IR drop, power, placement, grid and macro checks pass in sign-off on route-45 and on eco-50.
+- The project's own checks on eco-50's final database: four-state check, scan shift through all nine chains, check-place (utilization 47.8 %), clock targets and power feed points pass, each with its failing case.
+- The ECO stage is in the chain to the GDS (`make signoff` runs `make eco`). It repairs on sign-off's own parasitics of the routed layout and reads the SDC again, which removed the hold misses from the scan_in ports (eco-50).
 - The final revision's RTL and testbench as patches in eco/ (`make final-src`); its twelve runs, mutants and coverage pass (signoff/chabazite_final.toml, in CI).
 
 Open:
-- Setup at the slow corner after routing: -2.38 ns on 515 endpoints in route-45's sign-off (-3.32 ns in route-44), worst from a rule bank's word select through the key word mux and the compare into the first-match register. 791 pins are over the slew limit and 80 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) against the target of about -0.34 ns, on the rule stage's first match and tree level 2's compare.
+- Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns.
+- Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits them to sign-off's extraction (flow/layer_rc.tcl). With them the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too, and a repair with overflow left stops (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
+- The ECO stage routes every net again after its repair, and the repair's new nets have no wire when they are sized: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss.
 - A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
-- Hold: -0.108 ns at the slow corner and -0.104 ns at the fast corner, from the scan_in ports into scan inputs (route-45).
-- Register clock slew: 2 of 7,226 register clock pins at 190.7 ps against 150 ps at the typical corner (route-45).
-- The ECO stage (`make eco`, commit bc02f94) is not yet in the chain to the GDS. It now repairs with extracted parasitics and routes every net again from global routing. On route-45's database (run eco-45) it routed without violations, and sign-off read setup -2.175 ns on 404 endpoints (TNS -183.1 ns, against -2.381 ns, 515 and -262.2 ns), 161 slew and 38 capacitance misses (against 791 and 80), and hold -0.149 ns from the scan_in ports. Routing, LVS and IR drop passed in that run, DRC passed, and clocks stayed open on the same 2 pins (SIGNOFF OPEN, 26 groups passed, runs/eco-45.rst and runs/signoff.csv). The ECO stage is not yet in the chain that `make signoff` runs, so the figures in the table above stay route-45's.
+- Hold: -0.026 ns on 3 endpoints at the fast corner, from the channel T relay's registers to the next relay's (eco-50). The slow corner and the scan_in ports are met.
+- Register clock slew: 2 of 7,226 register clock pins (u_rule.gen_bank[1].prefix[3] and [5]) at 209.2 ps against 150 ps at the typical corner (eco-50). Their leaf buffer stands 275 um above them.
+- The reset bypass's driver, a sg13g2_nand2_1 on 0.49 pF, is the worst slew in every routed run (4.6 ns). repair_design never saw it while the SDC held test_mode constant; the ECO stage of commit 1ea862b repairs with test_mode free and buffered it in eco-51, which was not routed.
+- The eco-50 layout that sign-off reads was made by `make eco` at commit 62aad71 from route-45's layout. At the current commit `make signoff` places again with the fitted wire parasitics and its ECO stage repairs with test_mode free, so it does not rebuild eco-50, and its own result is not yet known.
+- Sign-off's port skew at the slow corner rose from 0.268 ns (eco-45) to 0.426 ns (eco-50) against its bar of 0.5 ns (mean arrival 4.212 to 4.377 ns). Both runs routed the clock nets again after the repair, and the cause of the change was not analysed.
 - The final revision is placed and globally routed on the base's floorplan (run grt-final-1), but not routed: 54.9 % utilization against 52 %, setup -2.38 ns after the tree (the meter charge path and the gate list), 18 units of overflow in channel R.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
