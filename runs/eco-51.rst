@@ -30,4 +30,4 @@ The run was stopped before detailed routing, since global routing had overflow a
 Cause and next step
 -------------------
 
-Routing every net again after the repair gives the repair's new nets wires that it never saw, and the flow's repair at global routing, which could size them, runs only without overflow. The column at x 785 to 792 um has to be cleared first. Whether the fitted parasitics make global routing read worse than sign-off on a repaired database was not measured.
+Routing every net again after the repair gives the repair's new nets wires that it never saw, and the flow's repair at global routing, which could size them, runs only without overflow. The column at x 785 to 792 um has to be cleared first. It holds a VDD strap of the core grid on TopMetal1 (x 786.94 to 790.94 um, one every 75 um for either net), and the grid joins it to each Metal1 rail it crosses with a full via stack. In channel S between y 490 and 630 um that is 14 stacks of Metal1 to TopMetal1, each 4 um wide on Metal2 to Metal5 (read from eco-51's database), which take horizontal tracks out of every gcell of the column where channel S carries most traffic. A lighter connection in the channels (fewer cuts a stack, or no stack at every rail) was not tried. Whether the fitted parasitics make global routing read worse than sign-off on a repaired database was not measured.

@@ -56,4 +56,4 @@ The worst path at global routing also had its launch register clocked 1.08 ns af
 Not done
 --------
 
-grt-48 was not routed. The overflow at x 785 to 792 um has to go before the repair at global routing can run, and the 1.08 ns of clock skew on the rule stage's worst path was not analysed. The fitted capacitances come from one layout (eco-45) and were not checked against a second one.
+grt-48 was not routed. The overflow at x 785 to 792 um (a column of grid via stacks in channel S, see runs/eco-51.rst) has to go before the repair at global routing can run, and the 1.08 ns of clock skew on the rule stage's worst path was not analysed. The fitted capacitances come from one layout (eco-45) and were not checked against a second one.
