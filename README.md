@@ -38,7 +38,7 @@ The design is not signed off. The base RTL is frozen at commit 9d9d185 (specific
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
-- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`.ci/run` passed on 36c1688 in a clean worktree with an empty HOME, 17 min at 4 threads). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
+- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`.ci/run` passed on 14e1cc1 in a clean worktree with an empty HOME, 18 min at 8 threads). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
 - Global routing of the frozen RTL without overflow (route-45, channel S at 120 um), with the repair at global routing back in the flow (setup -1.97 to -1.49 ns, hold -0.33 to +0.03 ns with global routing parasitics).
 - Layout of the frozen RTL through GDS without routing, antenna, DRC or LVS violations (route-45), and the same for the base before the last RTL changes (route-36, route-37).
 - Equivalence, gate-level simulation, crossings, IR drop, power, placement, grid and macro checks pass in sign-off on route-45 and on eco-50.
@@ -48,7 +48,7 @@ Closed:
 
 Open:
 - Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns.
-- Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits them to sign-off's extraction (flow/layer_rc.tcl). With them the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too, and a repair with overflow left stops (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
+- Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits them to sign-off's extraction (flow/layer_rc.tcl). With them the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too. It lies under a TopMetal1 strap of the core grid, whose via stacks down to each Metal1 rail take horizontal tracks there, and a repair with overflow left stopped (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
 - The ECO stage routes every net again after its repair, and the repair's new nets have no wire when they are sized: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss.
 - A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
 - Hold: -0.026 ns on 3 endpoints at the fast corner, from the channel T relay's registers to the next relay's (eco-50). The slow corner and the scan_in ports are met.
