@@ -53,6 +53,37 @@ Global routing left 2 units of overflow at x 785 to 792 um and y 497 to 511 um, 
 
 The worst path at global routing also had its launch register clocked 1.08 ns after its capture register (5.335 against 4.259 ns of clock network delay).
 
+Check of the model
+------------------
+
+eco-45's own global routing database was read again with each set of wire parasitics (``estimate_parasitics -global_routing``, the same session's STA) and compared with sign-off's extraction of eco-45's routed wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire parasitics
+     - setup (ns)
+     - TNS (ns)
+   * - platform (setRC.tcl)
+     - -0.852
+     - -32.0
+   * - fitted capacitance, platform resistance, vias 20 ohm (commit 2270327, grt-48)
+     - -2.713
+     - -551.6
+   * - fitted capacitance and resistance, vias 20 ohm (flow/layer_rc.tcl now)
+     - -2.312
+     - -439.4
+   * - fitted capacitance, platform resistance and vias
+     - -2.364
+     - -489.1
+   * - sign-off, extracted from the routed wires
+     - -2.175
+     - -183.1
+
+grt-48 ran with the second row, which read the worst path 0.54 ns worse than sign-off. The layer resistances now come from the same fit as the capacitances, which reads it 0.14 ns worse. Every fitted set reads TNS more than twice sign-off's. Why was not found; the clock nets, which are routed with a non-default rule and take the same layer parasitics in the estimate, were not checked.
+
+A trial copy of the global routing stage (not committed) then ran the repair on grt-48 with its 2 units of overflow left and ``-allow_congestion`` on the incremental routing. repair_design passed (367 buffers, 192 resized), and repair_timing took setup from -4.18 to -3.50 ns (TNS -803.1 to -628.9 ns, 747 resized and 386 buffers), the worst endpoint u_rule.match_schedule[4]. Hold repair started from -0.89 ns on 1,230 endpoints. The stage had not ended when this record was written.
+
 Not done
 --------
 
