@@ -21,7 +21,7 @@ Figures are from the run named beside each, and each run record names the commit
 | Core clock, slow corner with OCV | 6.72 ns | setup misses by 2.02 ns on 553 endpoints (TNS -260.7 ns), extracted parasitics; route-45 missed by 2.38 ns on 515 (TNS -262.2 ns), eco-45 by 2.17 ns on 404 (TNS -183.1 ns) | eco-50 sign-off |
 | Hold, every corner | 0 ns | met at the slow corner; misses by 0.026 ns on 3 endpoints at the fast corner (the channel T relay's write data); the misses from the scan_in ports are gone | eco-50 sign-off |
 | Slew and capacitance | 1 ns, 300 fF | 280 pins over the slew limit and 35 over the capacitance limit at the slow corner (route-45: 791 and 80) | eco-50 sign-off |
-| Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); the platform's wire parasitics, which read about 1 ns better than sign-off on the rule stage. With wire parasitics fitted to sign-off's extraction: -1.12 ns, TNS -129.4 ns (grt-48), where route-45's tree reads -1.80 ns, TNS -314.3 ns. The withdrawn delayed rule merge reached -0.41 ns (grt-46) | route-45, grt-42, grt-48, grt-46 |
+| Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); the platform's wire parasitics, which read about 1 ns better than sign-off on the rule stage. With the first wire parasitics fitted to sign-off's extraction (commit 2270327): -1.12 ns, TNS -129.4 ns (grt-48), where route-45's tree reads -1.80 ns, TNS -314.3 ns. The withdrawn delayed rule merge reached -0.41 ns (grt-46) | route-45, grt-42, grt-48, grt-46 |
 | Clock tree fanout and register clock slew | 8 loads, 150 ps | fanout met; clock slew 209.2 ps on 2 of 7,226 register clock pins at the typical corner (route-45: 190.7 ps; route-44 met both) | eco-50 sign-off |
 | Global routing overflow | none | none for the frozen RTL with channel S at 120 um (route-45, eco-50); 206 units in channel S at 105 um (route-44); 2 and 4 units at x 785 to 792 um in channel S (grt-48, eco-51) | route-45, eco-50, route-44, grt-48, eco-51 |
 | DRC, LVS, routing, antennas | clean | clean (DRC density not checked; LVS with the SRAMs as the kit's black boxes) | eco-50 sign-off |
@@ -48,7 +48,7 @@ Closed:
 
 Open:
 - Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns.
-- Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits them to sign-off's extraction (flow/layer_rc.tcl). With them the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too. It lies under a TopMetal1 strap of the core grid, whose via stacks down to each Metal1 rail take horizontal tracks there, and a repair with overflow left stopped (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
+- Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits the capacitances to sign-off's extraction (flow/layer_rc.tcl), and 2e5e03f the resistances too. Read on eco-45's global routing, the fitted set gives -2.31 ns against sign-off's -2.175 ns, but TNS -439.4 ns against -183.1 ns, for a reason not found yet. With the first fit the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too. It lies under a TopMetal1 strap of the core grid, whose via stacks down to each Metal1 rail take horizontal tracks there, and a repair with overflow left stopped (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
 - The ECO stage routes every net again after its repair, and the repair's new nets have no wire when they are sized: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss.
 - A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
 - Hold: -0.026 ns on 3 endpoints at the fast corner, from the channel T relay's registers to the next relay's (eco-50). The slow corner and the scan_in ports are met.
