@@ -141,6 +141,7 @@ include model/model.mk
 include tests/xprop/xprop.mk
 include tests/scan/scan.mk
 include eco/final.mk
+include flow/handoff.mk
 
 # continuous integration: sources, testbench, the flow through global placement and the early sign-off
 .PHONY: ci ci-function ci-final ci-place

@@ -40,6 +40,36 @@ Each revision is handed over as the views below, written from its final routed d
 
 The fast corner pairs the standard cells at -40 C with the SRAMs at -55 C, because the kit characterizes the SRAMs there. Each corner's timing model is written in a session that loads that corner alone, from an SDC that sets no driving cell on the clock ports. A session with several corners gives every model the slow clock-to-output, and a driving cell on a clock port is counted into every arc.
 
+Files
+-----
+
+``make handoff`` writes the base's views into build/handoff/base from the routed database in the ECO's work folder, and ``make handoff REVISION=final`` writes the final revision's into build/handoff/final from build/final_flow. HANDOFF_WORK and HANDOFF_DIR name other folders. The SPEF files are sign-off's extraction of the same database, and the timing models are written on them. The models' SDC is the func SDC with the driving cell given to the data inputs alone. A view is written again only when the content of its database or scripts changes. The target then reads the abstract and both models back and stops if their pins or outline differ from the database's, or if any clock-to-output arc of the fast model is not faster than the slow one's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - View
+   * - chabazite.gds
+     - GDS
+   * - chabazite.lef
+     - LEF abstract
+   * - chabazite_slow.lib, chabazite_fast.lib
+     - Liberty timing model, func mode
+   * - chabazite.v
+     - Netlist without filler and antenna diode cells, for timing and simulation
+   * - chabazite_pg.v
+     - Netlist with the VDD and VSS ports and every instance, for layout versus schematic
+   * - chabazite_slow.spef, chabazite_fast.spef
+     - SPEF
+   * - func.sdc, shift.sdc
+     - SDC
+   * - pin_order.cfg
+     - Pin order
+
+The timing models list VDD and VSS as input pins without arcs, so the chip's timing netlist can leave them open.
+
 Pins
 ====
 
