@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-23 19:32:29.611527719 +0000
-+++ b/design.json	2026-12-23 20:07:53.961882248 +0000
+--- a/design.json	2026-12-24 23:40:07.428967557 +0000
++++ b/design.json	2026-12-24 23:40:08.631334293 +0000
 @@ -16,6 +16,7 @@
      "rtl/leaf_stage.sv",
      "rtl/rule_stage.sv",
@@ -10,8 +10,8 @@ diff -ruN a/design.json b/design.json
      "rtl/time_of_week.sv",
      "rtl/gate_list.sv",
 diff -ruN a/rtl/chabazite.sv b/rtl/chabazite.sv
---- a/rtl/chabazite.sv	2026-12-23 19:32:29.614065007 +0000
-+++ b/rtl/chabazite.sv	2026-12-23 20:07:53.958327172 +0000
+--- a/rtl/chabazite.sv	2026-12-24 23:40:07.427659414 +0000
++++ b/rtl/chabazite.sv	2026-12-24 23:40:08.631655636 +0000
 @@ -75,8 +75,8 @@
    logic [7:0]  s_target;
    logic [7:0]  s_index;
@@ -84,8 +84,8 @@ diff -ruN a/rtl/chabazite.sv b/rtl/chabazite.sv
      .clk(core_clk),
      .reset(core_reset),
 diff -ruN a/rtl/chabazite_pkg.sv b/rtl/chabazite_pkg.sv
---- a/rtl/chabazite_pkg.sv	2026-12-23 19:32:29.614397000 +0000
-+++ b/rtl/chabazite_pkg.sv	2026-12-23 20:07:38.952268688 +0000
+--- a/rtl/chabazite_pkg.sv	2026-12-24 23:40:07.427789357 +0000
++++ b/rtl/chabazite_pkg.sv	2026-12-24 23:40:08.631936883 +0000
 @@ -12,6 +12,7 @@
    localparam logic [7:0] TARGET_HISTORY    = 8'h11;
    localparam logic [7:0] TARGET_PASSED     = 8'h12;
@@ -123,8 +123,8 @@ diff -ruN a/rtl/chabazite_pkg.sv b/rtl/chabazite_pkg.sv
    // pipeline edges after the accept edge
    function automatic int latency(input int depth);
 diff -ruN a/rtl/config_port.sv b/rtl/config_port.sv
---- a/rtl/config_port.sv	2026-12-23 19:32:29.614397000 +0000
-+++ b/rtl/config_port.sv	2026-12-23 20:07:48.840441970 +0000
+--- a/rtl/config_port.sv	2026-12-24 23:40:07.427888764 +0000
++++ b/rtl/config_port.sv	2026-12-24 23:40:08.632151435 +0000
 @@ -153,6 +153,8 @@
        access_ok = table_index_ok;
      end else if (copy_target >= TARGET_STATE && copy_target <= TARGET_DISCARDED) begin
@@ -144,8 +144,8 @@ diff -ruN a/rtl/config_port.sv b/rtl/config_port.sv
      endcase
    end
 diff -ruN a/rtl/decide.sv b/rtl/decide.sv
---- a/rtl/decide.sv	2026-12-23 19:32:29.614397000 +0000
-+++ b/rtl/decide.sv	2026-12-23 20:07:44.653561215 +0000
+--- a/rtl/decide.sv	2026-12-24 23:40:07.427952072 +0000
++++ b/rtl/decide.sv	2026-12-24 23:40:08.632436750 +0000
 @@ -31,6 +31,11 @@
    input  logic [63:0] maint_write_data,
    output logic        maint_done,
@@ -243,8 +243,8 @@ diff -ruN a/rtl/decide.sv b/rtl/decide.sv
    logic        ager_visit;
 diff -ruN a/rtl/meter_bank.sv b/rtl/meter_bank.sv
 --- a/rtl/meter_bank.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/meter_bank.sv	2026-12-23 20:54:46.915313068 +0000
-@@ -0,0 +1,155 @@
++++ b/rtl/meter_bank.sv	2026-12-25 00:09:12.716374364 +0000
+@@ -0,0 +1,229 @@
 +module meter_bank (
 +  input  logic        clk,
 +  input  logic        reset,
@@ -347,23 +347,14 @@ diff -ruN a/rtl/meter_bank.sv b/rtl/meter_bank.sv
 +    assign level[meter] = bucket;
 +  end
 +
-+  // Charge of the selected meter, max(0, min(full, level + rate) - debit), taken as the
-+  // larger of zero and either full - debit or level + rate - debit, both formed beside the limit.
-+  logic [31:0] selected_full;
-+  logic [32:0] full_rest;
-+  logic [32:0] refill_rest;
++  // selected meter
++  logic [31:0] selected_level;
++  logic        selected_load;
++  logic [23:0] write_burst;
 +
-+  assign selected_full = {burst[meter_select], 8'd0};
-+  assign full_rest = {1'b0, selected_full} - {9'd0, meter_length, 8'd0};
-+  assign refill_rest = {1'b0, level[meter_select]} + {13'd0, rate[meter_select]} - {9'd0, meter_length, 8'd0};
-+
-+  always_comb begin
-+    if (over[meter_select]) begin
-+      charged = full_rest[32] ? 32'd0 : full_rest[31:0];
-+    end else begin
-+      charged = refill_rest[32] ? 32'd0 : refill_rest[31:0];
-+    end
-+  end
++  assign selected_level = level[meter_select];
++  assign selected_load = maint_act && maint_write && maint_index == {5'd0, meter_select};
++  assign write_burst = maint_write_data[METER_BURST_LO+23:METER_BURST_LO];
 +
 +  // test of the selected meter against the whole bytes of its level
 +  always_ff @(posedge clk) begin
@@ -372,7 +363,90 @@ diff -ruN a/rtl/meter_bank.sv b/rtl/meter_bank.sv
 +      meter_short <= 1'b0;
 +    end else begin
 +      meter_on <= enable[meter_select];
-+      meter_short <= level[meter_select][31:8] < {8'd0, meter_length};
++      meter_short <= selected_level[31:8] < {8'd0, meter_length};
++    end
++  end
++
++  // The charge of edge 2D + 9 takes three cycles: the selected meter is held at edge 2D + 7, the sums
++  // are formed by edge 2D + 8, and the bucket takes the result at edge 2D + 9. A meter is charged at most
++  // once a slot, so until the charge its bucket changes only by refill or by a write of its word, which
++  // leaves it at the new burst.
++  logic [31:0] held_level;
++  logic [19:0] held_rate;
++  logic [23:0] held_burst;
++  logic        held_load;
++  logic [23:0] held_write_burst;
++
++  always_ff @(posedge clk) begin
++    held_level <= selected_level;
++    held_rate <= rate[meter_select];
++    held_burst <= burst[meter_select];
++    held_load <= selected_load;
++    held_write_burst <= write_burst;
++  end
++
++  // Three edges after the held level it is min(full, level + 3 x rate). Both level + 3 x rate - 256 x length
++  // and the limit's sign, level + 3 x rate - full - 1, are taken from one carry-save sum of level, rate and
++  // twice the rate, so that each needs one carry chain.
++  logic [34:0] refill_sum;
++  logic [34:0] refill_carry;
++  logic [34:0] debit_sum;
++  logic [34:0] debit_carry;
++  logic [34:0] limit_sum;
++  logic [34:0] limit_carry;
++  logic [34:0] refill_rest;
++  logic [34:0] excess;
++  logic [34:0] refill_level;
++  logic [34:0] refill_rate;
++  logic [34:0] refill_double;
++  logic [34:0] debit_complement;
++  logic [34:0] burst_complement;
++  logic        rewritten;
++  logic [23:0] new_burst;
++  logic [24:0] full_rest;
++
++  assign refill_level = {3'd0, held_level};
++  assign refill_rate = {15'd0, held_rate};
++  assign refill_double = {14'd0, held_rate, 1'b0};
++  assign debit_complement = ~{11'd0, meter_length, 8'd0};
++  assign burst_complement = ~{3'd0, held_burst, 8'd0};
++
++  assign refill_sum = refill_level ^ refill_rate ^ refill_double;
++  assign refill_carry = {(refill_level[33:0] & refill_rate[33:0]) | (refill_level[33:0] & refill_double[33:0])
++                         | (refill_rate[33:0] & refill_double[33:0]), 1'b0};
++  assign debit_sum = refill_sum ^ refill_carry ^ debit_complement;
++  assign debit_carry = {(refill_sum[33:0] & refill_carry[33:0]) | (refill_sum[33:0] & debit_complement[33:0])
++                        | (refill_carry[33:0] & debit_complement[33:0]), 1'b1};
++  assign limit_sum = refill_sum ^ refill_carry ^ burst_complement;
++  assign limit_carry = {(refill_sum[33:0] & refill_carry[33:0]) | (refill_sum[33:0] & burst_complement[33:0])
++                        | (refill_carry[33:0] & burst_complement[33:0]), 1'b0};
++  assign refill_rest = debit_sum + debit_carry;
++  assign excess = limit_sum + limit_carry;
++
++  // a write of the word since the hold leaves the bucket at the new burst before the charge
++  assign rewritten = held_load || selected_load;
++  assign new_burst = selected_load ? write_burst : held_write_burst;
++  assign full_rest = {1'b0, rewritten ? new_burst : held_burst} - {9'd0, meter_length};
++
++  logic        charge_limited;
++  logic        charge_refill_negative;
++  logic [31:0] charge_refill;
++  logic        charge_full_negative;
++  logic [23:0] charge_full;
++
++  always_ff @(posedge clk) begin
++    charge_limited <= rewritten || !excess[34];
++    charge_refill_negative <= refill_rest[34];
++    charge_refill <= refill_rest[31:0];
++    charge_full_negative <= full_rest[24];
++    charge_full <= full_rest[23:0];
++  end
++
++  always_comb begin
++    if (charge_limited) begin
++      charged = charge_full_negative ? 32'd0 : {charge_full, 8'd0};
++    end else begin
++      charged = charge_refill_negative ? 32'd0 : charge_refill;
 +    end
 +  end
 +

@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-23 20:52:47.512552554 +0000
-+++ b/design.json	2026-12-23 20:52:47.515593636 +0000
-@@ -71,7 +71,8 @@
+--- a/design.json	2026-12-24 23:43:00.069780086 +0000
++++ b/design.json	2026-12-24 23:43:01.711164762 +0000
+@@ -72,7 +72,8 @@
        "+test=week",
        "+test=recovery",
        "+test=ager",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
---- a/tb/chabazite_bench_pkg.sv	2026-12-23 20:52:47.512178993 +0000
-+++ b/tb/chabazite_bench_pkg.sv	2026-12-23 20:52:47.515442523 +0000
+--- a/tb/chabazite_bench_pkg.sv	2026-12-24 23:42:57.269309325 +0000
++++ b/tb/chabazite_bench_pkg.sv	2026-12-25 00:02:46.396544921 +0000
 @@ -92,8 +92,26 @@
      bit in_sync;
      bit window_outside;
@@ -41,7 +41,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
    class chabazite_bench;
  
      virtual chabazite_ports ports;
-@@ -243,6 +261,28 @@
+@@ -243,6 +261,29 @@
      int recovery_seen [6];
      int window_seen [256][2];
  
@@ -52,6 +52,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
 +    int meter_charges;
 +    longint meter_bytes;
 +    int meter_reds;
++    int meter_race;
 +
 +    // a header whose test or charge falls inside a write of its meter word could see either word
 +    function bit meter_write_overlaps(int meter, longint from_edge, longint to_edge);
@@ -70,7 +71,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
      // table and register writes in flight or recently done
      write_entry_t write_log [$];
      int write_serial;
-@@ -561,6 +601,7 @@
+@@ -561,6 +602,7 @@
            end
            if (last_verdict_edge == clock_edge - 1 && last_verdict_wrote) model.forget_stream(last_verdict_stream);
            model.reset_registers();
@@ -78,7 +79,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
          end
          pending.delete();
          gate_enabled = 1'b0;
-@@ -740,6 +781,7 @@
+@@ -740,6 +782,7 @@
        choice.in_sync = 1'b0;
        choice.window_outside = 1'b0;
        choice.gate_closed = 1'b0;
@@ -86,7 +87,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
  
        if (can_dead) begin
          choice.verdict = default_verdict(default_action);
-@@ -762,6 +804,9 @@
+@@ -762,6 +805,9 @@
            push_option(list, choice);
          end else begin
            bit [63:0] schedule;
@@ -96,14 +97,15 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
            bit recovers;
            stream_t candidates [$];
            moment_t moments [$];
-@@ -769,7 +814,15 @@
+@@ -769,7 +815,16 @@
            gate_option_t gates [$];
            bit [14:0] stamps [$];
            choice.matched = 1'b1;
 +          choice.meter = match.meter;
            schedule = model.peek(TARGET_SCHEDULE, {8'h0, match.schedule});
 +          test_edge = item.accept + 2 * depth + 6;
-+          if (match.action[ACTION_FORWARD] && meter_write_overlaps(int'(match.meter), test_edge, item.accept + latency)) begin
++          if (match.action[ACTION_FORWARD] && int'(match.meter) != meter_race &&
++              meter_write_overlaps(int'(match.meter), test_edge, item.accept + latency)) begin
 +            fail($sformatf("bench fault: a write of meter %0d overlaps the header accepted at edge %0d", match.meter, item.accept));
 +            return;
 +          end
@@ -112,7 +114,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
            if (match.action[ACTION_SCHEDULE] && !model.known(TARGET_SCHEDULE, {8'h0, match.schedule})) begin
              fail($sformatf("bench fault: schedule entry %0d was never written", match.schedule));
              return;
-@@ -810,7 +863,7 @@
+@@ -810,7 +865,7 @@
                recovery_case_t recovery;
                if (match.action[ACTION_SCHEDULE] && reported == 0) continue;
                choice.verdict = matched_verdict(item.header, match, schedule, moments[m], timeout, candidates[c],
@@ -121,7 +123,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
                choice.writes = written;
                choice.stream = match.stream;
                choice.updated = updated;
-@@ -830,7 +883,7 @@
+@@ -830,7 +885,7 @@
        if (entry.target == TARGET_REGISTERS &&
            !(entry.index == REG_CONTROL || entry.index == REG_DEFAULT_ACTION || entry.index == REG_RECOVERY_TIMEOUT))
          return 1'b0;
@@ -130,7 +132,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        return entry.first <= item.accept + latency + 1 && entry.last >= item.accept - 1;
      endfunction
  
-@@ -840,6 +893,17 @@
+@@ -840,6 +895,17 @@
        option_t accepted [$];
        int streams_touched [$];
  
@@ -148,7 +150,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        foreach (write_log[i]) if (overlaps_header(write_log[i], item)) entries.push_back(i);
        if (entries.size() > 4) begin
          fail("bench fault: more than four table writes overlap one header");
-@@ -960,6 +1024,17 @@
+@@ -960,6 +1026,17 @@
          end
        end
  
@@ -166,7 +168,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        // stream state after this header
        last_verdict_edge = clock_edge;
        last_verdict_wrote = 1'b0;
-@@ -1267,8 +1342,7 @@
+@@ -1267,8 +1344,7 @@
        longint last;
        int slot;
        int resets_before;
@@ -176,7 +178,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        stream_word = logged && model.is_stream_target(target);
        gate_effect = 1'b0;
        last_write_id = 0;
-@@ -1290,6 +1364,7 @@
+@@ -1290,6 +1366,7 @@
          last_write_id = entry.id;
          gate_effect = gate_affecting(target, index, entry.old_value, entry.new_value);
          if (gate_effect) gate_any_until = FOREVER;
@@ -184,7 +186,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        end
        ring_access(1'b1, target, index, data, expectation, may_be_lost, returned, status, unused, first, last);
        if (stream_word) begin
-@@ -1297,9 +1372,11 @@
+@@ -1297,9 +1374,11 @@
          ager_watch();
        end else if (logged) begin
          slot = find_entry(entry.id);
@@ -196,7 +198,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
            if (gate_effect) gate_after_write(target, index, entry.new_value, last);
            if (target == TARGET_REGISTERS && index == REG_RECOVERY_TIMEOUT) ager_watch();
          end else if (returned && core_reset_count != resets_before && slot >= 0) begin
-@@ -1387,7 +1464,7 @@
+@@ -1387,7 +1466,7 @@
            end
            check(found, $sformatf("GATE_STATE %010h not expected", value[39:0]));
          end
@@ -205,7 +207,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
          REG_GATE_COMMIT: check(value == 64'h0, $sformatf("write-only GATE_COMMIT read %016h, expected zero", value));
          default: begin
            // a write whose answer was lost, or that overlaps the read, may or may not be in force
-@@ -1419,8 +1496,12 @@
+@@ -1419,8 +1498,12 @@
      endfunction
  
      task read_check(input bit [7:0] target, input bit [15:0] index);
@@ -219,7 +221,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        longint first;
        longint last;
        expect_t expectation;
-@@ -1429,6 +1510,7 @@
+@@ -1429,6 +1512,7 @@
        if (status == STATUS_DONE) begin
          if (target == TARGET_REGISTERS) check_register(index, value, first, last);
          else if (model.is_stream_target(target)) check_stream_word(target, index[7:0], value[31:0]);
@@ -227,7 +229,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
          else if (model.known(target, index)) begin
            bit [63:0] mask;
            // reserved node bits in flops need not be stored
-@@ -1440,6 +1522,24 @@
+@@ -1440,6 +1524,24 @@
        watch_active = 1'b0;
      endtask
  
@@ -252,7 +254,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
      task write_read(input bit [15:0] index, input bit [63:0] data);
        write_register(index, data);
        read_check(TARGET_REGISTERS, index);
-@@ -1636,11 +1736,13 @@
+@@ -1636,11 +1738,13 @@
        if (depth != 6 && depth != 7) depth = 7;
        latency = 2 * depth + 9;
        check(latency <= 25, "latency above the required 25 cycles");
@@ -269,7 +271,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
      endtask
  
      // basic: registers, errors, ring pass-through, tree and rule semantics, verdict layout
-@@ -1874,7 +1976,7 @@
+@@ -1874,7 +1978,7 @@
        error_access(TARGET_REGISTERS, 16'hFFFF);
        error_access(8'h0E, 16'h0);
        error_access(8'h0F, 16'h0);
@@ -278,7 +280,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        error_access(8'hFF, 16'h0);
        if (depth == 6) error_access(8'h06, 16'h0);
        error_access(TARGET_TREE_FLOPS, 16'd3);
-@@ -3461,6 +3563,348 @@
+@@ -3490,6 +3594,410 @@
        write_register(REG_RECOVERY_TIMEOUT, 64'd0);
      endtask
  
@@ -286,6 +288,8 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
 +    localparam bit [47:0] METER_BITS = 48'hF000_0000_0001;
 +    localparam bit [47:0] RECOVERY_BITS = 48'hF200_0000_00C1;
 +    localparam int STEP_SEARCH = 400;
++    localparam int RACE_TRIALS = 20;
++    localparam int RACE_HEADERS = 50;
 +
 +    function bit [47:0] meter_verdict(bit forward, bit metered, bit exceeded);
 +      bit [47:0] verdict;
@@ -418,6 +422,59 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
 +        intent(expectations[first_index + k].accept - expectations[first_index + k - 1].accept == 5 * expectations_plan[k],
 +               $sformatf("%s: header %0d accepted %0d slots after the one before", what, k, expectations_plan[k]));
 +      end
++    endtask
++
++    // The edge at which a ring write lands is only bounded by its request and its answer, so the level after
++    // a run of charged headers is checked against every landing edge in between. Both words hold tokens for
++    // every header, so the verdicts do not depend on that edge. A charge that took the bucket at the write's
++    // own edge would leave it near the old burst, which no landing edge gives.
++    task meter_write_race(input int trial);
++      bit [63:0] new_word;
++      bit [63:0] value;
++      bit [1:0] status;
++      longint read_first;
++      longint read_last;
++      longint write_first;
++      longint write_last;
++      longint charge_edge;
++      int first_index;
++      bit found;
++      new_word = meter_word(20'd0, 24'(60000 + trial), 1'b1);
++      write_word(TARGET_METERS, 16'd3, meter_word(20'd0, 24'd30000, 1'b1));
++      meter_race = 3;
++      first_index = expectations.size();
++      for (int k = 0; k < RACE_HEADERS; k++)
++        send_plain(3, 64 + k, 1'b1, 1'b1, 1'b0, $sformatf("write race %0d, header %0d", trial, k));
++      wait_cycles(latency + 10);
++      wait_ring(trial);
++      write_word(TARGET_METERS, 16'd3, new_word);
++      write_first = meter_writes[$].first;
++      write_last = meter_writes[$].last;
++      settle($sformatf("write race %0d", trial));
++      meter_race = -1;
++
++      ring_read(TARGET_METERS, 16'(METERS + 3), EXPECT_DONE, status, value, read_first, read_last);
++      found = 1'b0;
++      for (longint landing = write_first - 1; landing <= write_last + 1; landing++) begin
++        longint level;
++        level = longint'(meter_full(new_word));
++        for (int k = 0; k < RACE_HEADERS; k++) begin
++          if (expectations[first_index + k].accept + latency > landing) level -= 256 * (64 + k);
++        end
++        if (value == 64'(level)) found = 1'b1;
++      end
++      check(found, $sformatf("write race %0d: meter 3 level %08h, not the new burst less the frames charged after any edge from %0d to %0d",
++                             trial, value[31:0], write_first - 1, write_last + 1));
++      charge_edge = expectations[first_index].accept + latency;
++      intent(charge_edge < write_first, $sformatf("write race %0d: first charge at edge %0d, write requested at edge %0d",
++                                                  trial, charge_edge, write_first));
++      charge_edge = expectations[first_index + RACE_HEADERS - 1].accept + latency;
++      intent(charge_edge > write_last + 1, $sformatf("write race %0d: last charge at edge %0d, write answered at edge %0d",
++                                                     trial, charge_edge, write_last));
++
++      // the bucket and the model in step again
++      write_word(TARGET_METERS, 16'd3, new_word);
++      exact_level(3, meter_full(new_word), $sformatf("write race %0d, meter 3 written again", trial));
 +    endtask
 +
 +    task test_meter();
@@ -565,6 +622,10 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
 +                  '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0}, "rate 77");
 +      read_check(TARGET_METERS, 16'd11);
 +
++      // the limit reached at the charge edge itself: level + 2 x rate stays below the burst, level + 3 x rate does not
++      write_word(TARGET_METERS, 16'd3, meter_word(20'd1300, 24'd100, 1'b1));
++      meter_steps(meter_word(20'd1300, 24'd100, 1'b1), '{0, 4, 1}, '{1'b0, 1'b0, 1'b1}, "burst reached at the charge edge");
++
 +      // long idle time at 1/256 byte an edge
 +      write_word(TARGET_METERS, 16'd3, meter_word(20'd1, 24'd60000, 1'b1));
 +      meter_steps(meter_word(20'd1, 24'd60000, 1'b1), '{0, 0, 0}, '{1'b0, 1'b0, 1'b1}, "rate 1");
@@ -586,6 +647,9 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
 +      settle("disabled");
 +      exact_level(3, 32'd300 * 256, "meter 3 disabled");
 +      for (int index = 0; index < 2 * METERS; index++) read_check(TARGET_METERS, 16'(index));
++
++      // meter 3 rewritten under a header every slot, the write started at a different phase each time
++      for (int trial = 0; trial < RACE_TRIALS; trial++) meter_write_race(trial);
 +
 +      // headers that lose their live bit in flight get the default verdict and take no tokens
 +      write_word(TARGET_METERS, 16'd6, meter_word(20'd0, 24'd60000, 1'b1));
@@ -627,7 +691,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
      // end of a run
      task finish_run();
        traffic_left = 0;
-@@ -3616,6 +4060,12 @@
+@@ -3645,6 +4153,13 @@
        same_step = 1'b0;
        early_status = 2'b00;
        foreach (workload_values[k]) workload_values[k] = 16'h0;
@@ -637,10 +701,11 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
 +      meter_charges = 0;
 +      meter_bytes = 0;
 +      meter_reds = 0;
++      meter_race = -1;
      endfunction
  
      task main();
-@@ -3647,6 +4097,7 @@
+@@ -3676,6 +4191,7 @@
          "recovery": test_recovery();
          "ager": test_ager();
          "collision": test_collision();
@@ -649,8 +714,8 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        endcase
        finish_run();
 diff -ruN a/tb/chabazite_model.sv b/tb/chabazite_model.sv
---- a/tb/chabazite_model.sv	2026-12-23 20:52:47.512371695 +0000
-+++ b/tb/chabazite_model.sv	2026-12-23 20:52:47.515228181 +0000
+--- a/tb/chabazite_model.sv	2026-12-24 23:42:57.269433939 +0000
++++ b/tb/chabazite_model.sv	2026-12-24 23:43:01.712401140 +0000
 @@ -15,6 +15,7 @@
    localparam bit [7:0] TARGET_HISTORY = 8'h11;
    localparam bit [7:0] TARGET_PASSED = 8'h12;
