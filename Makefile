@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/make_tracks.tcl flow/f
 PLACE_INPUTS = flow/config.mk flow/place.mk flow/layer_rc.tcl flow/post_global_place.tcl flow/tie_regroup.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/check_place.tcl flow/grid_check.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/fanout_trees.tcl flow/macro_clock_pre.tcl flow/post_cts.tcl flow/port_clock_balance.tcl
 ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_layers.tcl
-ECO_INPUTS = flow/eco.tcl flow/layer_rc.tcl
+ECO_INPUTS = flow/eco.tcl flow/layer_rc.tcl flow/route.mk flow/global_route_layers.tcl
 FINAL_INPUTS = flow/route.mk
 
 # A stage runs again when the hash of its inputs, chained to the previous stage's,
@@ -88,7 +88,8 @@ final: route
 # Slew, capacitance, setup and hold repair on the routed database, on sign-off's parasitics of
 # it. The repaired placement is routed again in a work folder of its own (ECO_WORK), which
 # takes this folder's results and stamps up to the clock tree (ECO_ROUTE global) or up to
-# global routing (ECO_ROUTE guides), with the ECO's database in place of that stage's.
+# global routing (ECO_ROUTE guides and incremental), with the ECO's database in place of that
+# stage's. ECO_ROUTE incremental keeps the wires of every net that the repair left alone.
 # Detailed routing on the old guides ended 2 ns worse and with an antenna miss (run eco-49),
 # so global routing runs again by default (run eco-50).
 ECO_WORK ?= $(WORK)_eco
@@ -112,7 +113,7 @@ eco: final
 	  rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/route.guide; \
 	  cp -a $(WORK)/objects $(ECO_WORK)/; \
 	  cp $(STAMPS)/synth.sha $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha $(ECO_WORK)/stamps/; \
-	  if [ $(ECO_ROUTE) = guides ]; then \
+	  if [ $(ECO_ROUTE) = guides -o $(ECO_ROUTE) = incremental ]; then \
 	    cp $(RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_1_grt.odb; \
 	    cp $(RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_1_grt.sdc; \
 	    cp $(STAMPS)/grt.sha $(ECO_WORK)/stamps/; \

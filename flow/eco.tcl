@@ -13,6 +13,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CHABAZITE_SDC)
 set_propagated_clock [all_clocks]
 
+# Sign-off's parasitics for every net it extracted, and the placement estimate for the nets that
+# the repair makes. With the extraction alone, new nets had no parasitics, and the repair left
+# sg13g2_buf_1 fanout buffers that drove 305 fF once routed (run eco-52).
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   set spef [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
   if {[llength $spef] != 1} {
@@ -26,14 +31,61 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_4_eco_before.rpt
 
-# repair; nets that it creates or changes have no parasitics until they are routed again
-source $::env(LAYER_PARASITICS_FILE)
+# repair; nets that it creates or changes carry the placement estimate until they are routed again
 remove_fillers
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# cells and connections before the repair, to find what it changed
+set incremental [expr {$::env(ECO_ROUTE) eq "incremental"}]
+if {$incremental} {
+  array set cell_before {}
+  foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  array set pins_before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins_before([$net getName]) [lsort [concat \
+      [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+      [lmap bterm [$net getBTerms] {$bterm getName}]]]
+  }
+}
 if {$::env(ECO_ROUTE) eq "guides"} {
   global_route -start_incremental
 }
+
+# Register clock pins over the clock slew limit get a buffer of their leaf driver's own cell
+# beside them. In eco-50 two prefix registers of rule bank 1 read 209 ps at the typical corner,
+# against 150 ps, behind a leaf buffer 275 um away; they read 266 ps at the slow corner, where
+# no other register clock pin was above 220 ps. The bound below is 150 ps times that ratio.
+set clock_slew_bound 0.19
+set late_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $clock_slew_bound} {
+    dict lappend late_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+dict for {net pins} $late_pins {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $pins] / $units}] [expr {$y / [llength $pins] / $units}]]
+  puts "eco: clock buffer on $net for [llength $pins] pins at $location"
+  insert_buffer -buffer_cell [get_property $driver ref_name] -net [get_nets $net] -load_pins $pins -location $location
+}
+
 # the SDC holds test_mode at its functional value, which leaves the nets of the reset bypass
 # constant and outside repair_design; their slew and capacitance limits hold in shift mode, and
 # route-45 to eco-50 kept a sg13g2_nand2_1 on 0.49 pF (4.6 ns) there
@@ -46,8 +98,71 @@ puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ECO_ROUTE incremental: cells that the repair left alone are locked, so that legalization
+# moves only new and resized cells and every other net keeps its routed wire
+set locked {}
+if {$incremental} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell_before($name)] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {$cell_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] cells locked"
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+# a net keeps its wire only when its pins and the cells on them are as before
+if {$incremental} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [concat \
+      [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+      [lmap bterm [$net getBTerms] {$bterm getName}]]]
+    set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne $pins}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![info exists cell_before($inst_name)]
+          || $cell_before($inst_name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        set changed 1
+        break
+      }
+    }
+    if {$changed} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: $cleared nets lose their wires"
+
+  # A full global routing gives the new and changed nets their guides and leaves the routed
+  # nets' wires alone. The incremental one rerouted every net through a gcell that its own
+  # model held to be over capacity, and took the wires of 1,640 unchanged nets, some of them
+  # around the east end of the rows with 400 fF more (run eco-52).
+  source [file join [file dirname [info script]] global_route_layers.tcl]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  exit
+}
 
 # ECO_ROUTE guides: only the changed nets get new guides, and every other net keeps its
 # guide, so that detailed routing follows the routes whose parasitics the repair saw.
