@@ -16,6 +16,9 @@ set_propagated_clock [all_clocks]
 # Sign-off's parasitics for every net it extracted, and the placement estimate for the nets that
 # the repair makes. With the extraction alone, new nets had no parasitics, and the repair left
 # sg13g2_buf_1 fanout buffers that drove 305 fF once routed (run eco-52).
+# The fillers go first: removed after the estimate, they left it with invalid nets, and the
+# repair then stopped (EST-0104).
+remove_fillers
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
@@ -32,7 +35,6 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_4_eco_before.rpt
 
 # repair; nets that it creates or changes carry the placement estimate until they are routed again
-remove_fillers
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
@@ -57,33 +59,38 @@ if {$::env(ECO_ROUTE) eq "guides"} {
   global_route -start_incremental
 }
 
-# Register clock pins over the clock slew limit get a buffer of their leaf driver's own cell
-# beside them. In eco-50 two prefix registers of rule bank 1 read 209 ps at the typical corner,
-# against 150 ps, behind a leaf buffer 275 um away; they read 266 ps at the slow corner, where
-# no other register clock pin was above 220 ps. The bound below is 150 ps times that ratio.
+# A leaf clock buffer whose register loads are over the clock slew limit is moved to the middle
+# of its loads. In eco-50 the leaf buffer of two prefix registers of rule bank 1 stood 275 um
+# away, and they read 209 ps at the typical corner against 150 ps, and 266 ps at the slow
+# corner, where no other register clock pin was above 220 ps. The bound below is 150 ps times
+# that ratio. (insert_buffer beside the loads stopped with a segmentation fault.)
 set clock_slew_bound 0.19
-set late_pins {}
+set late_nets {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
   if {[get_property $pin slew_max] > $clock_slew_bound} {
-    dict lappend late_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {$net ni $late_nets} {
+      lappend late_nets $net
+    }
   }
 }
-dict for {net pins} $late_pins {
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
+foreach net $late_nets {
+  set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]]
+  set loads [get_pins -of_objects [get_nets $net] -filter "direction==input"]
   set x 0
   set y 0
-  foreach pin $pins {
+  foreach pin $loads {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
   }
-  set units [$block getDbUnitsPerMicron]
-  set location [list [expr {$x / [llength $pins] / $units}] [expr {$y / [llength $pins] / $units}]]
-  puts "eco: clock buffer on $net for [llength $pins] pins at $location"
-  insert_buffer -buffer_cell [get_property $driver ref_name] -net [get_nets $net] -load_pins $pins -location $location
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  puts "eco: [$driver getName] on $net moved from [$driver getLocation] to $x $y"
+  $driver setLocation $x $y
 }
 
 # the SDC holds test_mode at its functional value, which leaves the nets of the reset bypass
