@@ -74,11 +74,12 @@ Tools needed beyond the checkout: the sign-off command `signoff` (the project's 
 | `make check-place`, `make check-place-bad` | floorplan and scan targets on a placed database, and the check refusing a configuration that routes above Metal5 |
 | `make check-clock`, `make check-clock-bad` | SRAM clock offset and port register arrivals after the tree, and the check failing against a planned offset of 2 ns |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage; a stage runs again only when the content of its inputs changes |
-| `make eco` | sign-off's parasitics of the routed database (`signoff run --only parasitics`), slew, capacitance, setup and hold repair on them, and detailed routing of every net again in ECO_WORK (build/flow_eco), on the old guides of unchanged nets (ECO_ROUTE=guides) or after a new global routing (ECO_ROUTE=global) |
+| `make eco` | sign-off's parasitics of the routed database (`signoff run --only parasitics`), slew, capacitance, setup and hold repair on them, and detailed routing in ECO_WORK (build/flow_eco): of every net after a new global routing (ECO_ROUTE=global, the default), of every net on the old guides of unchanged nets (ECO_ROUTE=guides), or of the new and changed nets alone, the others keeping their wires (ECO_ROUTE=incremental) |
 | `make final-src` | the final revision's sources: the base's RTL and testbench with the patches in eco/, in build/final/src |
 | `make final-layout` | the final revision's flow from those sources in build/final_flow, to the stage that FINAL_STAGE names (final by default) |
 | `make power-sources` | the power feed points in signoff/chabazite.toml, from the block's grid |
 | `make power-sources-check`, `make power-sources-check-bad` | the feed points in signoff/chabazite.toml against a database's grid, and the check failing on points for a 100 um pitch |
+| `make handoff`, `make handoff-bad` | the hand-off views of a routed revision (REVISION=base or final) in build/handoff: GDS, LEF abstract, Liberty models for the slow and fast corners, netlists, sign-off's SPEF, SDC and pin order, read back and checked against the database; and the check failing on a slow model labelled as the fast one |
 | `make signoff` | every stage from a clean checkout to the ECO stage's GDS, `signoff run --record` on build/flow_eco, and the project's own checks |
 
 `build/` holds every output and is not part of the repository.
