@@ -64,3 +64,4 @@ eco-50,62aad71 on route-45 (9d9d185; flow 9a42c88) with ECO_ROUTE=global,GDS and
 eco-51,1ea862b ECO stage on eco-50's database (steps by hand),global routing (no repair: overflow left; stopped),-1.58 after the repair on sign-off's parasitics; -5.20 at global routing (fitted parasitics),-80.3 after the repair; -903.3 at global routing,-0.80 at global routing,4 after 40 rounds (x 785-792 um),not routed,not counted,not counted,second ECO round with test_mode free in repair_design (the reset bypass driver sized up and buffered); new sg13g2_buf_1 of the repair on 276 fF at global routing; stopped before detailed routing
 eco-52,uncommitted ECO stage after c3cba28 (ECO_ROUTE=incremental) on eco-50's database,GDS and sign-off groups parasitics slack clocks electrical routing antenna placement,-4.616 (signoff slow func); -1.58 after the repair on sign-off's parasitics,-516.5 (signoff); -80.3 after the repair,-0.401 (signoff fast); -0.277 (signoff slow),not reported (incremental global routing),0 (router; signoff routing and antenna pass),922620 (signoff),not counted,unchanged cells locked and their nets' wires kept; the repair's new nets had no parasitics (sg13g2_buf_1 fanout chains on 305 fF) and the incremental global routing took the wires of 1640 unchanged nets (clock branch 123 to 521 fF); not kept
 eco-53,5ba4b25 ECO stage (ECO_ROUTE=incremental) on eco-50's database,GDS and sign-off groups parasitics slack clocks electrical routing antenna placement,-2.535 (signoff slow func); -1.55 after the repair on sign-off's parasitics,-267.7 (signoff); -139.85 after the repair,-0.148 (signoff fast; slow met),144 (global routing of the unrouted nets),0 (router; signoff routing and antenna pass),926410 (signoff),not counted,wires of unchanged nets kept (1105 cleared); routing and antenna repair 17 min; clock slew met after the leaf buffer moved; 159 slew and 5 capacitance misses; port skew 0.667 ns in shift on one relay register
+eco-54,5ba4b25 ECO stage (ECO_ROUTE=incremental) on eco-53's database,GDS and sign-off groups parasitics slack clocks electrical routing antenna placement,-2.717 (signoff slow func); -1.74 after the repair on sign-off's parasitics,-260.4 (signoff); -149.78 after the repair,met (signoff every corner),not reported,0 (router; signoff routing and antenna pass),not counted,not counted,second round with wires kept; routing and antenna repair 15 min; 145 slew misses (worst rule bank A_DIN 4.2 ns) and 1 capacitance; port skew 0.619 ns in shift; worst path crosses four wires of 370 to 450 fF
