@@ -65,3 +65,4 @@ eco-51,1ea862b ECO stage on eco-50's database (steps by hand),global routing (no
 eco-52,uncommitted ECO stage after c3cba28 (ECO_ROUTE=incremental) on eco-50's database,GDS and sign-off groups parasitics slack clocks electrical routing antenna placement,-4.616 (signoff slow func); -1.58 after the repair on sign-off's parasitics,-516.5 (signoff); -80.3 after the repair,-0.401 (signoff fast); -0.277 (signoff slow),not reported (incremental global routing),0 (router; signoff routing and antenna pass),922620 (signoff),not counted,unchanged cells locked and their nets' wires kept; the repair's new nets had no parasitics (sg13g2_buf_1 fanout chains on 305 fF) and the incremental global routing took the wires of 1640 unchanged nets (clock branch 123 to 521 fF); not kept
 eco-53,5ba4b25 ECO stage (ECO_ROUTE=incremental) on eco-50's database,GDS and sign-off groups parasitics slack clocks electrical routing antenna placement,-2.535 (signoff slow func); -1.55 after the repair on sign-off's parasitics,-267.7 (signoff); -139.85 after the repair,-0.148 (signoff fast; slow met),144 (global routing of the unrouted nets),0 (router; signoff routing and antenna pass),926410 (signoff),not counted,wires of unchanged nets kept (1105 cleared); routing and antenna repair 17 min; clock slew met after the leaf buffer moved; 159 slew and 5 capacitance misses; port skew 0.667 ns in shift on one relay register
 eco-54,5ba4b25 ECO stage (ECO_ROUTE=incremental) on eco-53's database,GDS and sign-off groups parasitics slack clocks electrical routing antenna placement,-2.717 (signoff slow func); -1.74 after the repair on sign-off's parasitics,-260.4 (signoff); -149.78 after the repair,met (signoff every corner),not reported,0 (router; signoff routing and antenna pass),not counted,not counted,second round with wires kept; routing and antenna repair 15 min; 145 slew misses (worst rule bank A_DIN 4.2 ns) and 1 capacitance; port skew 0.619 ns in shift; worst path crosses four wires of 370 to 450 fF
+grt-final-3,26afccf (final revision: make final-layout FINAL_STAGE=grt; meter charge over three cycles),global routing (no repair: overflow left),-1.58 after the tree; -6.34 at global routing,-427.8 after the tree; -2374.4 at global routing,-1.83 at global routing,1139 after 40 rounds (y 900-1100 um beside the rule banks),not routed,949595 after global placement (check-place 49.4 %),not counted,final revision; the worst path after the tree is the per-meter refill; routing demand 41.2 % of the tracks against 38.3 % in route-final-2
