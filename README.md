@@ -38,7 +38,7 @@ The design is not signed off. The base RTL is frozen at commit 9d9d185 (specific
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
-- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`.ci/run` passed on 3a06054 in a clean worktree with an empty HOME, 16 min at 8 threads). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
+- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`.ci/run` passed on 55225ef in a clean worktree with an empty HOME, 16.5 min at 6 threads). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
 - Global routing of the frozen RTL without overflow (route-45, channel S at 120 um), with the repair at global routing back in the flow (setup -1.97 to -1.49 ns, hold -0.33 to +0.03 ns with global routing parasitics).
 - Layout of the frozen RTL through GDS without routing, antenna, DRC or LVS violations (route-45), and the same for the base before the last RTL changes (route-36, route-37).
 - Equivalence, gate-level simulation, crossings, IR drop, power, placement, grid and macro checks pass in sign-off on route-45 and on eco-50.
