@@ -6,7 +6,7 @@ synth-hier-1 synthesized the frozen base RTL with the flow of commit 26afccf and
 Results
 -------
 
-Every unit is kept as a module (85 modules). Against flat synthesis of the same commit and RTL (``make synth`` alone), cell area is 0.9 % smaller with 12 % fewer cells:
+Every unit is kept as a module (85 modules). Against flat synthesis of the same commit and RTL (``make synth`` alone), the standard-cell area is 2.7 % smaller (654,988 against 673,240 um² without the SRAMs' 1,347,888 um²) with 12 % fewer cells:
 
 .. list-table::
    :header-rows: 1
