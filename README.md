@@ -26,7 +26,7 @@ Figures are from the run named beside each, and each run record names the commit
 | Global routing overflow | none | none for the frozen RTL with channel S at 120 um (route-45, eco-50); 206 units in channel S at 105 um (route-44); 2 and 4 units at x 785 to 792 um in channel S (grt-48, eco-51) | route-45, eco-50, route-44, grt-48, eco-51 |
 | DRC, LVS, routing, antennas | clean | clean (DRC density not checked; LVS with the SRAMs as the kit's black boxes) | eco-50 sign-off |
 | Static IR drop | 3 % per rail | 0.061 % on VDD, 0.080 % on VSS, at the 290 feed points | eco-50 sign-off |
-| Utilization, cells over core less macros | about 48 % base, 52 % final | 47.8 % base routed (46.5 % before the ECO stage); 54.9 % final placed | eco-50, route-45, grt-final-1 (check-place) |
+| Utilization, cells over core less macros | about 48 % base, 52 % final | 47.8 % base routed (46.5 % before the ECO stage); final 49.0 % and 49.4 % after global placement, before the clock tree (grt-final-1 recorded 54.9 %) | eco-50, route-45, route-final-2, grt-final-3, grt-final-1 (check-place) |
 | Aspect ratio | near 1.4:1, long edge south | 1.399:1 (check-place) | route-45 |
 | SRAM clock offset | about 0.5 ns | 0.448 ns (check-clock, placement parasitics; route-45 0.450 ns) | eco-50 |
 | Port register clock arrival | within 0.25 ns of the mean | 4.056 to 4.219 ns against 4.146 ns, 382 port registers (check-clock, placement parasitics); sign-off's port skew at the slow corner 0.426 ns against its bar of 0.5 ns | eco-50 |
@@ -57,7 +57,7 @@ Open:
 - The reset bypass's driver, a sg13g2_nand2_1 on 0.49 pF, is the worst slew in every routed run (4.6 ns). repair_design never saw it while the SDC held test_mode constant; the ECO stage of commit 1ea862b repairs with test_mode free and buffered it in eco-51, which was not routed.
 - The eco-50 layout that sign-off reads was made by `make eco` at commit 62aad71 from route-45's layout. At the current commit `make signoff` places again with the fitted wire parasitics and its ECO stage repairs with test_mode free, so it does not rebuild eco-50, and its own result is not yet known.
 - Sign-off's port skew at the slow corner rose from 0.268 ns (eco-45) to 0.426 ns (eco-50) against its bar of 0.5 ns (mean arrival 4.212 to 4.377 ns). Both runs routed the clock nets again after the repair, and the cause of the change was not analysed.
-- The final revision is placed and globally routed on the base's floorplan (run grt-final-1), but not routed: 54.9 % utilization against 52 %, setup -2.38 ns after the tree (the meter charge path and the gate list), 18 units of overflow in channel R.
+- The final revision is not routed. On the base's floorplan it places at 49.0 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows, so its logic does not fit the shared outline at the planned density. With the first meter patch (route-final-2, commit 50e3b4f) the tree stage ends at -2.91 ns (TNS -1,541.5 ns) and global routing at 45 units of overflow, unrepaired at -5.87 ns; its detailed routing stood at 5 to 7 violations in its last passes when this was written. The three-cycle meter charge of commit 26afccf takes the tree stage to -1.58 ns (TNS -427.8 ns, grt-final-3), where the per-meter refill is now the worst path, but global routing left 1,139 units of overflow beside the rule banks.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
 
