@@ -49,11 +49,11 @@ Detailed routing went from 7,546 violations to none in four iterations, antenna 
      - 0.667
      - 0.619
 
-The groups parasitics, slack, clocks, electrical, routing, antenna and placement were run; the others were not. The worst slew is now at the rule banks' write data (``A_DIN[59]`` of banks 0 and 2, 4.2 ns against the macro pin's 0.595 ns).
+A whole sign-off (without --record) followed, 8 threads: ``SIGNOFF FAIL chabazite (not signed off): 26 passed; failed: record; open: slack, clocks, electrical``. DRC, LVS, routing, antennas, equivalence, gate-level simulation, IR drop and power pass on this layout, so the round that keeps wires leaves a clean layout. record fails only because runs/signoff.csv holds eco-50's figures (setup -2.717 against -2.0238, wire length 5.079 against 4.949 m, 12,089 excepted endpoints against 12,055). The worst slew is now at the rule banks' write data (``A_DIN[59]`` of banks 0 and 2, 4.2 ns against the macro pin's 0.595 ns).
 
 Diagnosis
 ---------
 
 Each round reads about 0.8 ns better after its repair than sign-off does after routing, and the worst path has got worse in each round while hold, slew, capacitance and the number of failing endpoints improved. The worst path of eco-54 shows why no repair closes it: from ``u_rule.gen_bank[3].word_select[6]`` it crosses four wires of 370 to 450 fF (``place20660``, ``place20659``, ``place18539``, ``place16572``), each some 1.5 to 2 mm long, between the word select, the key word mux, the compare and the first-match merge, which the placer spread over channel R and beyond. Sizing and buffering can only trade between those wires. The rule stage's cells have to stand together, by placement regions or by another register in the path, before an ECO can close it.
 
-The layout that sign-off judged in full stays eco-50, whose worst slack is the best of the four.
+The layout that the committed sign-off record names stays eco-50, whose worst slack is the best of the four. eco-54 fails fewer groups' items (hold met, 145 slew and 1 capacitance misses, clock slew met) at the cost of 0.69 ns of worst slack, with the same TNS.

@@ -64,7 +64,7 @@ eco-50,62aad71 on route-45 (9d9d185; flow 9a42c88) with ECO_ROUTE=global,GDS and
 eco-51,1ea862b ECO stage on eco-50's database (steps by hand),global routing (no repair: overflow left; stopped),-1.58 after the repair on sign-off's parasitics; -5.20 at global routing (fitted parasitics),-80.3 after the repair; -903.3 at global routing,-0.80 at global routing,4 after 40 rounds (x 785-792 um),not routed,not counted,not counted,second ECO round with test_mode free in repair_design (the reset bypass driver sized up and buffered); new sg13g2_buf_1 of the repair on 276 fF at global routing; stopped before detailed routing
 eco-52,uncommitted ECO stage after c3cba28 (ECO_ROUTE=incremental) on eco-50's database,GDS and sign-off groups parasitics slack clocks electrical routing antenna placement,-4.616 (signoff slow func); -1.58 after the repair on sign-off's parasitics,-516.5 (signoff); -80.3 after the repair,-0.401 (signoff fast); -0.277 (signoff slow),not reported (incremental global routing),0 (router; signoff routing and antenna pass),922620 (signoff),not counted,unchanged cells locked and their nets' wires kept; the repair's new nets had no parasitics (sg13g2_buf_1 fanout chains on 305 fF) and the incremental global routing took the wires of 1640 unchanged nets (clock branch 123 to 521 fF); not kept
 eco-53,5ba4b25 ECO stage (ECO_ROUTE=incremental) on eco-50's database,GDS and sign-off groups parasitics slack clocks electrical routing antenna placement,-2.535 (signoff slow func); -1.55 after the repair on sign-off's parasitics,-267.7 (signoff); -139.85 after the repair,-0.148 (signoff fast; slow met),144 (global routing of the unrouted nets),0 (router; signoff routing and antenna pass),926410 (signoff),not counted,wires of unchanged nets kept (1105 cleared); routing and antenna repair 17 min; clock slew met after the leaf buffer moved; 159 slew and 5 capacitance misses; port skew 0.667 ns in shift on one relay register
-eco-54,5ba4b25 ECO stage (ECO_ROUTE=incremental) on eco-53's database,GDS and sign-off groups parasitics slack clocks electrical routing antenna placement,-2.717 (signoff slow func); -1.74 after the repair on sign-off's parasitics,-260.4 (signoff); -149.78 after the repair,met (signoff every corner),not reported,0 (router; signoff routing and antenna pass),not counted,not counted,second round with wires kept; routing and antenna repair 15 min; 145 slew misses (worst rule bank A_DIN 4.2 ns) and 1 capacitance; port skew 0.619 ns in shift; worst path crosses four wires of 370 to 450 fF
+eco-54,5ba4b25 ECO stage (ECO_ROUTE=incremental) on eco-53's database,GDS and whole sign-off (26 passed; DRC and LVS pass),-2.717 (signoff slow func); -1.74 after the repair on sign-off's parasitics,-260.4 (signoff); -149.78 after the repair,met (signoff every corner),not reported,0 (router; signoff routing and antenna pass),not counted,not counted,second round with wires kept; routing and antenna repair 15 min; 145 slew misses (worst rule bank A_DIN 4.2 ns) and 1 capacitance; port skew 0.619 ns in shift; worst path crosses four wires of 370 to 450 fF
 grt-final-3,26afccf (final revision: make final-layout FINAL_STAGE=grt; meter charge over three cycles),global routing (no repair: overflow left),-1.58 after the tree; -6.34 at global routing,-427.8 after the tree; -2374.4 at global routing,-1.83 at global routing,1139 after 40 rounds (y 900-1100 um beside the rule banks),not routed,949595 after global placement (check-place 49.4 %),not counted,final revision; the worst path after the tree is the per-meter refill; routing demand 41.2 % of the tracks against 38.3 % in route-final-2
 synth-hier-1,26afccf with SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 (frozen base RTL),synthesis,not timed,not timed,not timed,not routed,not routed,2002876 with the SRAMs (flat 2021128),36959 cells (flat 41842),units keep their module names; rule stage 78878 um2 of own cells would fill channel R to 48 %
 route-final-2,50e3b4f (final revision: make final-layout; first meter patch),detailed routing (stopped at landing: iteration 43 after antenna repair with 3 violations),-2.91 after the tree; -5.87 at global routing,-1541.5 after the tree; -2969.5 at global routing,-1.34 at global routing,45 after 40 rounds (29 congested gcells),3 (router; stopped),942359 after global placement (check-place 49.0 %),not counted,final revision; 986 hold buffers after the tree; 681 antenna diodes after the first detailed routing converged

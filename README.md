@@ -50,7 +50,7 @@ Closed:
 Open:
 - Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns.
 - Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits the capacitances to sign-off's extraction (flow/layer_rc.tcl), and 2e5e03f the resistances too. Read on eco-45's global routing, the fitted set gives -2.31 ns against sign-off's -2.175 ns, but TNS -439.4 ns against -183.1 ns, for a reason not found yet. With the first fit the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too. It lies under a TopMetal1 strap of the core grid, whose via stacks down to each Metal1 rail take horizontal tracks there, and a repair with overflow left stopped (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
-- The ECO stage. By default it routes every net again after its repair: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss. With ECO_ROUTE=incremental (commit 5ba4b25) the unchanged nets keep their wires and a round routes in 15 to 17 minutes. Two rounds from eco-50 (eco-53, eco-54) took the slew misses from 280 to 145 and capacitance from 35 to 1, met hold at every corner and the register clock slew, and halved the failing endpoints, but the worst slack went from -2.02 to -2.54 and -2.72 ns with TNS near -260 ns, and port skew in shift mode reached 0.62 ns against 0.6. Each round's repair read about 0.8 ns better than sign-off after routing, because its new nets carry a placement estimate. The worst path crosses four wires of 370 to 450 fF between the rule stage's word select, key word mux, compare and first-match merge, which sizing and buffering cannot shorten; the rule stage's cells have to stand together (placement regions) or the path needs another register before an ECO can close it. The first form of the incremental round (eco-52) let the incremental global routing take the wires of 1,640 unchanged nets and read -4.62 ns.
+- The ECO stage. By default it routes every net again after its repair: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss. With ECO_ROUTE=incremental (commit 5ba4b25) the unchanged nets keep their wires and a round routes in 15 to 17 minutes. Two rounds from eco-50 (eco-53, eco-54) took the slew misses from 280 to 145 and capacitance from 35 to 1, met hold at every corner and the register clock slew, and halved the failing endpoints, but the worst slack went from -2.02 to -2.54 and -2.72 ns with TNS near -260 ns, and port skew in shift mode reached 0.62 ns against 0.6. Each round's repair read about 0.8 ns better than sign-off after routing, because its new nets carry a placement estimate. The worst path crosses four wires of 370 to 450 fF between the rule stage's word select, key word mux, compare and first-match merge, which sizing and buffering cannot shorten; the rule stage's cells have to stand together (placement regions) or the path needs another register before an ECO can close it. The first form of the incremental round (eco-52) let the incremental global routing take the wires of 1,640 unchanged nets and read -4.62 ns. A whole sign-off of eco-54 passed 26 groups, DRC and LVS among them, with slack, clocks and electrical open.
 - A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
 - Hold: -0.026 ns on 3 endpoints at the fast corner, from the channel T relay's registers to the next relay's (eco-50). The slow corner and the scan_in ports are met.
 - Register clock slew: 2 of 7,226 register clock pins (u_rule.gen_bank[1].prefix[3] and [5]) at 209.2 ps against 150 ps at the typical corner (eco-50). Their leaf buffer stands 275 um above them, and drives only them and one dummy load. The ECO stage of commit 5ba4b25 moves such a buffer to its loads, which met the limit in eco-53 and eco-54.
