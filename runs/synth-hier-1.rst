@@ -26,4 +26,9 @@ Own cell area of the larger units (um², without their SRAMs and clock gates): g
 Not done
 --------
 
-Not placed. Scan replacement, the scan stitching and the checks that read instance names were not run on the hierarchical netlist, and equivalence with the flat netlist was not checked.
+The floorplan stage on that netlist (``make place`` with the same settings) stopped in the macro placement, whose roles match the flat instance names::
+
+    Error: macro_place.tcl, 6 macros without exactly one role: gen_level[2].u_level/u_ram/u_macro
+    (RM_IHPSG13_1P_256x48_c2_bm_bist): roles {}; ...
+
+Hierarchical synthesis separates the levels with ``/`` (``gen_level[2].u_level/u_ram/u_macro``) where the flat netlist has ``gen_level[2].u_level.u_ram.u_macro``, so every script and check that finds objects by name needs both forms before a placement run. Not placed. Scan replacement, the scan stitching and the checks that read instance names were not run on the hierarchical netlist, and equivalence with the flat netlist was not checked.
