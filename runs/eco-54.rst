@@ -49,7 +49,7 @@ Detailed routing went from 7,546 violations to none in four iterations, antenna 
      - 0.667
      - 0.619
 
-A whole sign-off (without --record) followed, 8 threads: ``SIGNOFF FAIL chabazite (not signed off): 26 passed; failed: record; open: slack, clocks, electrical``. DRC, LVS, routing, antennas, equivalence, gate-level simulation, IR drop and power pass on this layout, so the round that keeps wires leaves a clean layout. record fails only because runs/signoff.csv holds eco-50's figures (setup -2.717 against -2.0238, wire length 5.079 against 4.949 m, 12,089 excepted endpoints against 12,055). The worst slew is now at the rule banks' write data (``A_DIN[59]`` of banks 0 and 2, 4.2 ns against the macro pin's 0.595 ns).
+A whole sign-off (without --record) followed, 8 threads: ``SIGNOFF FAIL chabazite (not signed off): 26 passed; failed: record; open: slack, clocks, electrical``. DRC, LVS, routing, antennas, equivalence, gate-level simulation, IR drop and power pass on this layout, so the round that keeps wires leaves a clean layout. record fails only because runs/signoff.csv holds eco-50's figures (setup -2.717 against -2.0238, wire length 5.079 against 4.949 m, 12,089 excepted endpoints against 12,055). The project's own checks (``make own-checks`` on this database: four-state check, scan shift, check-place at 48.4 % utilization, clock targets, power feed points, each with its failing case) pass as well. The worst slew is now at the rule banks' write data (``A_DIN[59]`` of banks 0 and 2, 4.2 ns against the macro pin's 0.595 ns).
 
 Diagnosis
 ---------
