@@ -67,4 +67,4 @@ eco-53,5ba4b25 ECO stage (ECO_ROUTE=incremental) on eco-50's database,GDS and si
 eco-54,5ba4b25 ECO stage (ECO_ROUTE=incremental) on eco-53's database,GDS and whole sign-off (26 passed; DRC and LVS pass),-2.717 (signoff slow func); -1.74 after the repair on sign-off's parasitics,-260.4 (signoff); -149.78 after the repair,met (signoff every corner),not reported,0 (router; signoff routing and antenna pass),not counted,not counted,second round with wires kept; routing and antenna repair 15 min; 145 slew misses (worst rule bank A_DIN 4.2 ns) and 1 capacitance; port skew 0.619 ns in shift; worst path crosses four wires of 370 to 450 fF
 grt-final-3,26afccf (final revision: make final-layout FINAL_STAGE=grt; meter charge over three cycles),global routing (no repair: overflow left),-1.58 after the tree; -6.34 at global routing,-427.8 after the tree; -2374.4 at global routing,-1.83 at global routing,1139 after 40 rounds (y 900-1100 um beside the rule banks),not routed,949595 after global placement (check-place 49.4 %),not counted,final revision; the worst path after the tree is the per-meter refill; routing demand 41.2 % of the tracks against 38.3 % in route-final-2
 synth-hier-1,26afccf with SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 (frozen base RTL),synthesis,not timed,not timed,not timed,not routed,not routed,2002876 with the SRAMs (flat 2021128),36959 cells (flat 41842),units keep their module names; rule stage 78878 um2 of own cells would fill channel R to 48 %
-route-final-2,50e3b4f (final revision: make final-layout; first meter patch),detailed routing (stopped at landing: iteration 43 after antenna repair with 3 violations),-2.91 after the tree; -5.87 at global routing,-1541.5 after the tree; -2969.5 at global routing,-1.34 at global routing,45 after 40 rounds (29 congested gcells),3 (router; stopped),942359 after global placement (check-place 49.0 %),not counted,final revision; 986 hold buffers after the tree; 681 antenna diodes after the first detailed routing converged
+route-final-2,50e3b4f (final revision: make final-layout; first meter patch),detailed routing (stopped at landing: the second routing ended with 1 violation at its last iteration; the third after 135 more diodes was running),-2.91 after the tree; -5.87 at global routing,-1541.5 after the tree; -2969.5 at global routing,-1.34 at global routing,45 after 40 rounds (29 congested gcells),1 (router; second routing) then stopped,942359 after global placement (check-place 49.0 %),not counted,final revision; 986 hold buffers after the tree; 681 antenna diodes after the first detailed routing converged

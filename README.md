@@ -57,7 +57,7 @@ Open:
 - The reset bypass's driver, a sg13g2_nand2_1 on 0.49 pF, is the worst slew in every routed run (4.6 ns). repair_design never saw it while the SDC held test_mode constant; the ECO stage of commit 1ea862b repairs with test_mode free and buffered it in eco-51, which was not routed.
 - The eco-50 layout that sign-off reads was made by `make eco` at commit 62aad71 from route-45's layout. At the current commit `make signoff` places again with the fitted wire parasitics and its ECO stage repairs with test_mode free, so it does not rebuild eco-50, and its own result is not yet known.
 - Sign-off's port skew at the slow corner rose from 0.268 ns (eco-45) to 0.426 ns (eco-50) against its bar of 0.5 ns (mean arrival 4.212 to 4.377 ns). Both runs routed the clock nets again after the repair, and the cause of the change was not analysed.
-- The final revision is not routed. On the base's floorplan it places at 49.0 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows, so its logic does not fit the shared outline at the planned density. With the first meter patch (route-final-2, commit 50e3b4f) the tree stage ends at -2.91 ns (TNS -1,541.5 ns) and global routing at 45 units of overflow, unrepaired at -5.87 ns; its detailed routing converged once, then after 681 antenna diodes stood at 3 to 14 violations for 26 iterations and was stopped at landing. The three-cycle meter charge of commit 26afccf takes the tree stage to -1.58 ns (TNS -427.8 ns, grt-final-3), where the per-meter refill is now the worst path, but global routing left 1,139 units of overflow beside the rule banks.
+- The final revision is not routed. On the base's floorplan it places at 49.0 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows, so its logic does not fit the shared outline at the planned density. With the first meter patch (route-final-2, commit 50e3b4f) the tree stage ends at -2.91 ns (TNS -1,541.5 ns) and global routing at 45 units of overflow, unrepaired at -5.87 ns; its detailed routing converged once, then after 681 antenna diodes ended its last iteration with one violation, and a second antenna round (135 diodes) was being routed when the run was stopped at landing. The three-cycle meter charge of commit 26afccf takes the tree stage to -1.58 ns (TNS -427.8 ns, grt-final-3), where the per-meter refill is now the worst path, but global routing left 1,139 units of overflow beside the rule banks.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
 
