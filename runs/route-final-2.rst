@@ -29,7 +29,7 @@ Results
      - -6.22 and -2.87
      - -5.87 and -1.34
 
-Global routing left overflow, so its repair was skipped (``global_route: no repair, 29 congested gcells left``). Detailed routing reached no violation after 15 iterations (67,436 at the first), and antenna repair then inserted 681 diodes. The passes after that stood between 1 and 14 violations from their 17th iteration on, shorts on Metal4 and Metal5, with single-threaded stubborn passes of about five minutes, and ended at the router's last iteration, 3 hours later, with one violation left. The next antenna check found 47 nets, repair inserted 135 diodes, and the third routing started from 5,336 violations. The run was stopped there at landing, so the final revision has no routed database and no sign-off.
+Global routing left overflow, so its repair was skipped (``global_route: no repair, 29 congested gcells left``). Detailed routing reached no violation after 15 iterations (67,436 at the first), and antenna repair then inserted 681 diodes. The passes after that stood between 1 and 14 violations from their 17th iteration on, shorts on Metal4 and Metal5, with single-threaded stubborn passes of about five minutes, and ended at the router's last iteration, 3 hours later, with one violation left. The next antenna check found 47 nets, repair inserted 135 diodes, and the third routing went from 5,336 violations to 56 in about 20 minutes. The run was stopped there at landing, so the final revision has no routed database and no sign-off.
 
 Cause and next step
 -------------------
