@@ -22,7 +22,7 @@ SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/config.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
   flow/pins.tcl flow/pin_order.cfg flow/post_floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl \
   flow/grid_check.tcl
-PLACE_INPUTS = flow/config.mk flow/place.mk flow/layer_rc.tcl flow/post_global_place.tcl flow/tie_regroup.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/check_place.tcl flow/grid_check.tcl
+PLACE_INPUTS = flow/config.mk flow/place.mk flow/unit_regions.tcl flow/layer_rc.tcl flow/post_global_place.tcl flow/tie_regroup.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/check_place.tcl flow/grid_check.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/fanout_trees.tcl flow/macro_clock_pre.tcl flow/post_cts.tcl flow/port_clock_balance.tcl
 ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_layers.tcl
 ECO_INPUTS = flow/eco.tcl flow/layer_rc.tcl flow/route.mk flow/global_route_layers.tcl

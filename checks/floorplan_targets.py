@@ -36,7 +36,7 @@ SUPPLY_LAYERS = ROUTING_LAYERS + ("TopMetal1",)
 # scan: chains 0 to 7 on core_clk, chain 8 on ring_clk
 CHAIN_CLOCKS = ["core_clk"] * 8 + ["ring_clk"]
 # a two-flop synchronizer is an instance u_sync, or u_..._sync, of sync_2ff
-SYNCHRONIZER = re.compile(r"(^|\.)(u_sync\w*|u_\w*_sync)\.")
+SYNCHRONIZER = re.compile(r"(^|[./])(u_sync\w*|u_\w*_sync)[./]")
 TREE_BUFFER = re.compile(r"^(clkbuf_|clkload)")
 EDGES = ("south", "west", "north", "east")
 

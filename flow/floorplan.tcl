@@ -40,24 +40,25 @@ namespace eval floorplan {
   # three 256x48 macros in the top row leave the narrowest part of the east channel
   variable east_channel_min 120.0
 
-  # macro roles: master and a pattern on the flat instance name, backslashes removed
+  # macro roles: master and a pattern on the instance name, backslashes removed, whose levels
+  # are separated by / after hierarchical synthesis and by . after flat synthesis
   variable roles {
-    rule_bank_0    RM_IHPSG13_1P_256x64_c2_bm_bist {^u_rule\.gen_bank\[0\]\.u_ram\.u_macro$}
-    rule_bank_1    RM_IHPSG13_1P_256x64_c2_bm_bist {^u_rule\.gen_bank\[1\]\.u_ram\.u_macro$}
-    rule_bank_2    RM_IHPSG13_1P_256x64_c2_bm_bist {^u_rule\.gen_bank\[2\]\.u_ram\.u_macro$}
-    rule_bank_3    RM_IHPSG13_1P_256x64_c2_bm_bist {^u_rule\.gen_bank\[3\]\.u_ram\.u_macro$}
-    schedule       RM_IHPSG13_1P_256x64_c2_bm_bist {^u_decide\.u_schedule_ram\.u_macro$}
-    gate_list      RM_IHPSG13_1P_256x64_c2_bm_bist {^u_gate\.u_ram\.u_macro$}
-    stream_state_0 RM_IHPSG13_2P_256x32_c2_bm_bist {^u_decide\.u_state_ram\.u_macro$}
-    stream_state_1 RM_IHPSG13_2P_256x32_c2_bm_bist {^u_decide\.u_history_ram\.u_macro$}
-    stream_state_2 RM_IHPSG13_2P_256x32_c2_bm_bist {^u_decide\.u_passed_ram\.u_macro$}
-    stream_state_3 RM_IHPSG13_2P_256x32_c2_bm_bist {^u_decide\.u_discarded_ram\.u_macro$}
-    level_2        RM_IHPSG13_1P_256x48_c2_bm_bist {^gen_level\[2\]\.u_level\.u_ram\.u_macro$}
-    level_3        RM_IHPSG13_1P_256x48_c2_bm_bist {^gen_level\[3\]\.u_level\.u_ram\.u_macro$}
-    level_4        RM_IHPSG13_1P_256x48_c2_bm_bist {^gen_level\[4\]\.u_level\.u_ram\.u_macro$}
-    level_5        RM_IHPSG13_1P_256x48_c2_bm_bist {^gen_level\[5\]\.u_level\.u_ram\.u_macro$}
-    level_6        RM_IHPSG13_1P_256x48_c2_bm_bist {^gen_level\[6\]\.u_level\.u_ram\.u_macro$}
-    leaf           RM_IHPSG13_1P_256x32_c2_bm_bist {^u_leaf\.u_ram\.u_macro$}
+    rule_bank_0    RM_IHPSG13_1P_256x64_c2_bm_bist {^u_rule[./]gen_bank\[0\][./]u_ram[./]u_macro$}
+    rule_bank_1    RM_IHPSG13_1P_256x64_c2_bm_bist {^u_rule[./]gen_bank\[1\][./]u_ram[./]u_macro$}
+    rule_bank_2    RM_IHPSG13_1P_256x64_c2_bm_bist {^u_rule[./]gen_bank\[2\][./]u_ram[./]u_macro$}
+    rule_bank_3    RM_IHPSG13_1P_256x64_c2_bm_bist {^u_rule[./]gen_bank\[3\][./]u_ram[./]u_macro$}
+    schedule       RM_IHPSG13_1P_256x64_c2_bm_bist {^u_decide[./]u_schedule_ram[./]u_macro$}
+    gate_list      RM_IHPSG13_1P_256x64_c2_bm_bist {^u_gate[./]u_ram[./]u_macro$}
+    stream_state_0 RM_IHPSG13_2P_256x32_c2_bm_bist {^u_decide[./]u_state_ram[./]u_macro$}
+    stream_state_1 RM_IHPSG13_2P_256x32_c2_bm_bist {^u_decide[./]u_history_ram[./]u_macro$}
+    stream_state_2 RM_IHPSG13_2P_256x32_c2_bm_bist {^u_decide[./]u_passed_ram[./]u_macro$}
+    stream_state_3 RM_IHPSG13_2P_256x32_c2_bm_bist {^u_decide[./]u_discarded_ram[./]u_macro$}
+    level_2        RM_IHPSG13_1P_256x48_c2_bm_bist {^gen_level\[2\][./]u_level[./]u_ram[./]u_macro$}
+    level_3        RM_IHPSG13_1P_256x48_c2_bm_bist {^gen_level\[3\][./]u_level[./]u_ram[./]u_macro$}
+    level_4        RM_IHPSG13_1P_256x48_c2_bm_bist {^gen_level\[4\][./]u_level[./]u_ram[./]u_macro$}
+    level_5        RM_IHPSG13_1P_256x48_c2_bm_bist {^gen_level\[5\][./]u_level[./]u_ram[./]u_macro$}
+    level_6        RM_IHPSG13_1P_256x48_c2_bm_bist {^gen_level\[6\][./]u_level[./]u_ram[./]u_macro$}
+    leaf           RM_IHPSG13_1P_256x32_c2_bm_bist {^u_leaf[./]u_ram[./]u_macro$}
   }
 
   # Rows, north to south: orientation, roles west to east, space below the row. Signals

@@ -1,7 +1,7 @@
 # chains by clock: core_clk on scan_in/scan_out 0 to 7, ring_clk on 8
 set ::chain_ports {core_clk {0 1 2 3 4 5 6 7} ring_clk {8}}
 # two-flop synchronizers, sync_2ff instances, also inside each reset_sync
-set ::synchronizer_pattern {(^|\.)(u_sync\w*|u_\w*_sync)\.}
+set ::synchronizer_pattern {(^|[./])(u_sync\w*|u_\w*_sync)[./]}
 
 proc plain_name {object} {
   return [string map {\\ ""} [$object getName]]
@@ -59,6 +59,12 @@ proc clock_port {iterm} {
   error "clock of [plain_name [$iterm getInst]] is deeper than 64 cells"
 }
 
+# the instance that holds a cell: its name up to the last level separator
+proc parent_of {name} {
+  regsub {[./][^./]*$} $name {} parent
+  return $parent
+}
+
 proc is_synchronizer {inst} {
   return [regexp $::synchronizer_pattern [plain_name $inst]]
 }
@@ -69,11 +75,11 @@ proc second_stage {inst} {
   if {![is_synchronizer $inst] || [$inst findITerm Q] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} {
     return ""
   }
-  set group [file rootname [plain_name $inst]]
+  set group [parent_of [plain_name $inst]]
   foreach load [[[$inst findITerm Q] getNet] getITerms] {
     set next [$load getInst]
     if {$next ne $inst && [[$load getMTerm] getName] eq "D" && [$next findITerm SCD] ne "NULL"
-        && [is_synchronizer $next] && [file rootname [plain_name $next]] eq $group} {
+        && [is_synchronizer $next] && [parent_of [plain_name $next]] eq $group} {
       return $next
     }
   }
