@@ -2,6 +2,8 @@
 FINAL_DIR ?= build/final
 FINAL_RTL_PATCH ?= eco/final_rtl.patch
 FINAL_TB_PATCH ?= $(wildcard eco/final_tb.patch)
+# macros in a row stand this far apart in the final revision (flow/floorplan.tcl)
+FINAL_MACRO_ROW_SPACING ?= 60
 FINAL_SRC_INPUTS = $(sort $(wildcard rtl/* tb/* doc/*)) design.json eco/final.mk $(FINAL_RTL_PATCH) $(FINAL_TB_PATCH)
 
 # The copy is made again when the hash of its inputs differs from its stamp, as for the flow's

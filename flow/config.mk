@@ -44,10 +44,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 5500
 # ripple of 37 gates, 1.3 ns over the period before any wire, for 0.5 % less area
 export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
-# Every module is kept, so that each cell's name starts with its unit's and the placement
-# regions can hold a unit's whole logic (run synth-hier-1: 2.7 % less cell area than flat).
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
 # The outline, rows and channels are set in floorplan.tcl, which computes both areas.

@@ -31,7 +31,11 @@ namespace eval floorplan {
   variable channel_S 120.0
   variable channel_R 105.0
   variable back_gap 10.0
-  variable macro_spacing 30.0
+  # The final revision's macros stand further apart in their rows (eco/final.mk): its meters
+  # crowd the channels, and global routing overflowed where the nets between channels R and
+  # T cross the rows of rule banks 0 and 1 and of level 2, over the macros, where Metal2 and
+  # Metal4 have no tracks (run grt-final-3).
+  variable macro_spacing [expr {[info exists ::env(MACRO_ROW_SPACING)] ? $::env(MACRO_ROW_SPACING) : 30.0}]
   # Rows below the top one start this far from the west edge. The east channel alone could
   # not take the signals that cross the rows, and those near the west end routed over the
   # macros instead (runs grt-2 and grt-3). The top row has nothing to cross and stays flush.
