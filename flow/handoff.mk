@@ -4,7 +4,7 @@ REVISION ?= base
 ifeq ($(REVISION),final)
 HANDOFF_WORK ?= $(FINAL_WORK)
 HANDOFF_CONFIG ?= signoff/chabazite_final.toml
-HANDOFF_DEFINES ?=
+HANDOFF_DEFINES ?= -D layout=$(HANDOFF_WORK)
 else
 HANDOFF_WORK ?= $(ECO_WORK)
 HANDOFF_CONFIG ?= signoff/chabazite.toml
