@@ -1,7 +1,7 @@
-# Global routing, then the flow's repair with global routing parasitics. The stock script's
-# incremental passes stop on overflow (GRT-0116) or loop over the nets near it (runs grt-43
-# and route-44), so where the router leaves overflow the repaired placement is routed again
-# from the start instead.
+# Global routing, then the flow's repair with global routing parasitics only where the
+# router ends without overflow. Overflow is handed to detailed routing unrepaired, because
+# every incremental pass of the stock script stops on it (GRT-0116) or loops over the nets
+# near it (runs grt-43 and route-44).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
@@ -49,22 +49,6 @@ if {$::env(GLOBAL_ROUTE_REPAIR) && $congested_gcells == 0} {
 
   estimate_parasitics -global_routing
   check_placement -verbose
-} elseif {$::env(GLOBAL_ROUTE_REPAIR)} {
-  # With some overflow left, the repair runs on this routing's parasitics and the repaired
-  # placement is routed again from the start. Unrepaired, the final revision stood at
-  # -10.3 ns with 24 units of overflow (run route-final-3), and the first detailed routing of
-  # such a layout needed 681 antenna diodes and three more rounds (run route-final-2).
-  puts "global_route: $congested_gcells congested gcells left, repair and route again"
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  repair_design_helper
-  repair_timing_helper
-  detailed_placement
-  check_placement -verbose
-
-  file delete -force $congestion_report
-  global_route -congestion_report_file $congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
 } else {
   puts "global_route: no repair, $congested_gcells congested gcells left"
 }
