@@ -8,7 +8,7 @@ The picture is the final database of run route-45 (its view is offset from the d
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f) and grt-final-3 (26afccf) are the final revision's layout runs, and synth-hier-1 a hierarchical synthesis of the frozen RTL. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,12 +21,12 @@ Figures are from the run named beside each, and each run record names the commit
 | Core clock, slow corner with OCV | 6.72 ns | setup misses by 2.02 ns on 553 endpoints (TNS -260.7 ns), extracted parasitics; route-45 missed by 2.38 ns on 515 (TNS -262.2 ns), eco-45 by 2.17 ns on 404 (TNS -183.1 ns) | eco-50 sign-off |
 | Hold, every corner | 0 ns | met at the slow corner; misses by 0.026 ns on 3 endpoints at the fast corner (the channel T relay's write data); the misses from the scan_in ports are gone. eco-54 met hold at every corner, with setup 2.72 ns short | eco-50 sign-off, eco-54 |
 | Slew and capacitance | 1 ns, 300 fF | 280 pins over the slew limit and 35 over the capacitance limit at the slow corner (route-45: 791 and 80) | eco-50 sign-off |
-| Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); the platform's wire parasitics, which read about 1 ns better than sign-off on the rule stage. With the first wire parasitics fitted to sign-off's extraction (commit 2270327): -1.12 ns, TNS -129.4 ns (grt-48), where route-45's tree reads -1.80 ns, TNS -314.3 ns. The withdrawn delayed rule merge reached -0.41 ns (grt-46) | route-45, grt-42, grt-48, grt-46 |
+| Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); the platform's wire parasitics, which read about 1 ns better than sign-off on the rule stage. With the first wire parasitics fitted to sign-off's extraction (commit 2270327): -1.12 ns, TNS -129.4 ns (grt-48), where route-45's tree reads -1.80 ns, TNS -314.3 ns. The withdrawn delayed rule merge reached -0.41 ns (grt-46); hierarchical synthesis with the rule stage fenced into channel R -1.51 ns, TNS -715.5 ns (grt-49) | route-45, grt-42, grt-48, grt-46, grt-49 |
 | Clock tree fanout and register clock slew | 8 loads, 150 ps | fanout met; clock slew 209.2 ps on 2 of 7,226 register clock pins at the typical corner (route-45: 190.7 ps; route-44 met both). Met in eco-53 and eco-54, where the ECO stage moved their leaf buffer to them | eco-50 sign-off, eco-53 |
-| Global routing overflow | none | none for the frozen RTL with channel S at 120 um (route-45, eco-50); 206 units in channel S at 105 um (route-44); 2 and 4 units at x 785 to 792 um in channel S (grt-48, eco-51) | route-45, eco-50, route-44, grt-48, eco-51 |
+| Global routing overflow | none | none for the frozen RTL with channel S at 120 um (route-45, eco-50); 206 units in channel S at 105 um (route-44); 2 and 4 units at x 785 to 792 um in channel S (grt-48, eco-51); final revision 24 units with its macros 60 um apart, 1,139 at 30 um (route-final-3, grt-final-3) | route-45, eco-50, route-44, grt-48, eco-51, route-final-3, grt-final-3 |
 | DRC, LVS, routing, antennas | clean | clean (DRC density not checked; LVS with the SRAMs as the kit's black boxes) | eco-50 sign-off |
 | Static IR drop | 3 % per rail | 0.061 % on VDD, 0.080 % on VSS, at the 290 feed points | eco-50 sign-off |
-| Utilization, cells over core less macros | about 48 % base, 52 % final | 47.8 % base routed (46.5 % before the ECO stage); final 49.0 % and 49.4 % after global placement, before the clock tree (grt-final-1 recorded 54.9 %) | eco-50, route-45, route-final-2, grt-final-3, grt-final-1 (check-place) |
+| Utilization, cells over core less macros | about 48 % base, 52 % final | 47.8 % base routed (46.5 % before the ECO stage); final 49.0 %, 49.4 % and 48.9 % after global placement, before the clock tree (grt-final-1 recorded 54.9 %) | eco-50, route-45, route-final-2, grt-final-3, route-final-3, grt-final-1 (check-place) |
 | Aspect ratio | near 1.4:1, long edge south | 1.399:1 (check-place) | route-45 |
 | SRAM clock offset | about 0.5 ns | 0.448 ns (check-clock, placement parasitics; route-45 0.450 ns) | eco-50 |
 | Port register clock arrival | within 0.25 ns of the mean | 4.056 to 4.219 ns against 4.146 ns, 382 port registers (check-clock, placement parasitics); sign-off's port skew at the slow corner 0.426 ns against its bar of 0.5 ns | eco-50 |
@@ -50,7 +50,7 @@ Closed:
 Open:
 - Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns.
 - Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits the capacitances to sign-off's extraction (flow/layer_rc.tcl), and 2e5e03f the resistances too. Read on eco-45's global routing, the fitted set gives -2.31 ns against sign-off's -2.175 ns, but TNS -439.4 ns against -183.1 ns, for a reason not found yet. With the first fit the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too. It lies under a TopMetal1 strap of the core grid, whose via stacks down to each Metal1 rail take horizontal tracks there, and a repair with overflow left stopped (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
-- The ECO stage. By default it routes every net again after its repair: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss. With ECO_ROUTE=incremental (commit 5ba4b25) the unchanged nets keep their wires and a round routes in 15 to 17 minutes. Two rounds from eco-50 (eco-53, eco-54) took the slew misses from 280 to 145 and capacitance from 35 to 1, met hold at every corner and the register clock slew, and halved the failing endpoints, but the worst slack went from -2.02 to -2.54 and -2.72 ns with TNS near -260 ns, and port skew in shift mode reached 0.62 ns against 0.6. Each round's repair read about 0.8 ns better than sign-off after routing, because its new nets carry a placement estimate. The worst path crosses four wires of 370 to 450 fF between the rule stage's word select, key word mux, compare and first-match merge, which sizing and buffering cannot shorten; the rule stage's cells have to stand together (placement regions) or the path needs another register before an ECO can close it. Hierarchical synthesis keeps every unit's name at 2.7 % less cell area (synth-hier-1), and the rule stage's own logic would fill channel R to 48 %, so such a region is possible; it was not placed. The first form of the incremental round (eco-52) let the incremental global routing take the wires of 1,640 unchanged nets and read -4.62 ns. A whole sign-off of eco-54 passed 26 groups, DRC and LVS among them, with slack, clocks and electrical open.
+- The ECO stage. By default it routes every net again after its repair: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss. With ECO_ROUTE=incremental (commit 5ba4b25) the unchanged nets keep their wires and a round routes in 15 to 17 minutes. Two rounds from eco-50 (eco-53, eco-54) took the slew misses from 280 to 145 and capacitance from 35 to 1, met hold at every corner and the register clock slew, and halved the failing endpoints, but the worst slack went from -2.02 to -2.54 and -2.72 ns with TNS near -260 ns, and port skew in shift mode reached 0.62 ns against 0.6. Each round's repair read about 0.8 ns better than sign-off after routing, because its new nets carry a placement estimate. The worst path crosses four wires of 370 to 450 fF between the rule stage's word select, key word mux, compare and first-match merge, which sizing and buffering cannot shorten; the rule stage's cells have to stand together (placement regions) or the path needs another register before an ECO can close it. Hierarchical synthesis keeps every unit's name at 2.7 % less cell area (synth-hier-1). With it the rule stage was fenced into channel R for global placement (grt-49): the tree stage then ended at -1.51 ns (TNS -715.5 ns) against -1.12 ns flat, because every net between the fenced stage and channels T and S crosses a row of macros, global routing left 850 units of overflow over the rule banks, and the first-match path ran the 2,144 um channel three times. Hierarchical synthesis also optimizes no path across a module's edge, and the tree levels' paths got worse with it. The flow is flat again. The first form of the incremental round (eco-52) let the incremental global routing take the wires of 1,640 unchanged nets and read -4.62 ns. A whole sign-off of eco-54 passed 26 groups, DRC and LVS among them, with slack, clocks and electrical open.
 - A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
 - Hold: -0.026 ns on 3 endpoints at the fast corner, from the channel T relay's registers to the next relay's (eco-50). The slow corner and the scan_in ports are met.
 - Register clock slew: 2 of 7,226 register clock pins (u_rule.gen_bank[1].prefix[3] and [5]) at 209.2 ps against 150 ps at the typical corner (eco-50). Their leaf buffer stands 275 um above them, and drives only them and one dummy load. The ECO stage of commit 5ba4b25 moves such a buffer to its loads, which met the limit in eco-53 and eco-54.
