@@ -46,3 +46,18 @@ Global routing with overflow left skips the repair, so both layouts reached glob
 ``clkbuf_2_3_1`` stands in channel S (1,351, 612 um) and drives one buffer in the band (1,549, 140 um) and one in channel T (1,132, 1,229 um), and ``wire33347`` stands in channel T (1,149, 1,402 um) and drives six leaf buffers in channel R. Each of these nets crosses two to four macro rows, and global routing takes them round the rows. The tree builder places its buffers by the sinks' positions alone, so in the final revision one tap's tree serves channels from the band to T.
 
 The repair at global routing was tried on this database with the overflow left (commit 2f59293). repair_design added 699 buffers (+0.7 % area) and setup repair took the worst slack from -10.33 to -7.62 ns (TNS -2,123.7 ns), but hold repair then started at -3.91 ns on ``u_rule.gen_bank[3].prefix[4]``, gained about 4 ns of TNS per ten rounds and was stopped after 30 minutes. That change was reverted (commit eb153ed), and detailed routing started from the unrepaired global routing, 14 threads, by the flow's own targets (``do-5_2_route`` to ``do-gds``), since the trial had cleared the stage's stamp.
+
+Detailed routing
+----------------
+
+Detailed routing started at 08:29 and was stopped at landing during its tenth iteration, about 2 hours later. Its violations by iteration::
+
+    0: 79,784   1: 43,675   2: 41,152   3: 8,098   4: 4,405
+    5: 3,256    6: 2,813    7: 2,401    8: 1,547   9: 1,212
+
+route-final-2 had 67,436 after its first iteration and none after its fifteenth. Whether this run would have ended clean, and what antenna repair would have asked after it, was not seen. The final revision has no routed database and no sign-off.
+
+Not done
+--------
+
+No ECO stage, sign-off or hand-off of the final revision. The clock tree's row crossings were found at global routing and not changed. grt-final-5 was not routed.

@@ -38,7 +38,7 @@ The design is not signed off. The base RTL is frozen at commit 9d9d185 (specific
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
-- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`.ci/run` passed on 55225ef in a clean worktree with an empty HOME, 16.5 min at 6 threads). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
+- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185. All eleven testbench runs pass on the RTL; mutants and coverage meet signoff's bars and run in CI (`.ci/run` passed on 18e59f4 in a clean worktree with an empty HOME, 20 min at 4 threads beside a routing run). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
 - Global routing of the frozen RTL without overflow (route-45, channel S at 120 um), with the repair at global routing back in the flow (setup -1.97 to -1.49 ns, hold -0.33 to +0.03 ns with global routing parasitics).
 - Layout of the frozen RTL through GDS without routing, antenna, DRC or LVS violations (route-45), and the same for the base before the last RTL changes (route-36, route-37).
 - Equivalence, gate-level simulation, crossings, IR drop, power, placement, grid and macro checks pass in sign-off on route-45 and on eco-50.
@@ -48,7 +48,7 @@ Closed:
 - Hand-off views (`make handoff`): GDS, LEF abstract, Liberty models of the slow and fast corners each written in a session of its own, netlists with and without supplies, sign-off's SPEF, the SDC of both modes and the pin order, read back against the database. Tried on eco-50's layout: 445 signal pins, outline 2,144.1 x 1,532.1 um, every clock-to-output arc faster in the fast model; the check fails on a slow model labelled as the fast one.
 
 Open:
-- Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns.
+- Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns. Three different attempts have missed it: the rule merge one cycle later (grt-46, withdrawn), repair rounds that keep the routed wires (eco-53, eco-54), and hierarchical synthesis with the rule stage fenced into its channel (grt-49). It stays listed with eco-50's figure and cause, and the hand-off views are written from eco-50's layout.
 - Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits the capacitances to sign-off's extraction (flow/layer_rc.tcl), and 2e5e03f the resistances too. Read on eco-45's global routing, the fitted set gives -2.31 ns against sign-off's -2.175 ns, but TNS -439.4 ns against -183.1 ns, for a reason not found yet. With the first fit the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too. It lies under a TopMetal1 strap of the core grid, whose via stacks down to each Metal1 rail take horizontal tracks there, and a repair with overflow left stopped (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
 - The ECO stage. By default it routes every net again after its repair: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss. With ECO_ROUTE=incremental (commit 5ba4b25) the unchanged nets keep their wires and a round routes in 15 to 17 minutes. Two rounds from eco-50 (eco-53, eco-54) took the slew misses from 280 to 145 and capacitance from 35 to 1, met hold at every corner and the register clock slew, and halved the failing endpoints, but the worst slack went from -2.02 to -2.54 and -2.72 ns with TNS near -260 ns, and port skew in shift mode reached 0.62 ns against 0.6. Each round's repair read about 0.8 ns better than sign-off after routing, because its new nets carry a placement estimate. The worst path crosses four wires of 370 to 450 fF between the rule stage's word select, key word mux, compare and first-match merge, which sizing and buffering cannot shorten; the rule stage's cells have to stand together (placement regions) or the path needs another register before an ECO can close it. Hierarchical synthesis keeps every unit's name at 2.7 % less cell area (synth-hier-1). With it the rule stage was fenced into channel R for global placement (grt-49): the tree stage then ended at -1.51 ns (TNS -715.5 ns) against -1.12 ns flat, because every net between the fenced stage and channels T and S crosses a row of macros, global routing left 850 units of overflow over the rule banks, and the first-match path ran the 2,144 um channel three times. Hierarchical synthesis also optimizes no path across a module's edge, and the tree levels' paths got worse with it. The flow is flat again. The first form of the incremental round (eco-52) let the incremental global routing take the wires of 1,640 unchanged nets and read -4.62 ns. A whole sign-off of eco-54 passed 26 groups, DRC and LVS among them, with slack, clocks and electrical open.
 - A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
@@ -57,7 +57,7 @@ Open:
 - The reset bypass's driver, a sg13g2_nand2_1 on 0.49 pF, is the worst slew in every routed run (4.6 ns). repair_design never saw it while the SDC held test_mode constant; the ECO stage of commit 1ea862b repairs with test_mode free and buffered it in eco-51, which was not routed.
 - The eco-50 layout that sign-off reads was made by `make eco` at commit 62aad71 from route-45's layout. At the current commit `make signoff` places again with the fitted wire parasitics and its ECO stage repairs with test_mode free, so it does not rebuild eco-50, and its own result is not yet known.
 - Sign-off's port skew at the slow corner rose from 0.268 ns (eco-45) to 0.426 ns (eco-50) against its bar of 0.5 ns (mean arrival 4.212 to 4.377 ns). Both runs routed the clock nets again after the repair, and the cause of the change was not analysed.
-- The final revision is not routed. On the base's floorplan it places at 49.0 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows, so its logic does not fit the shared outline at the planned density. With the first meter patch (route-final-2, commit 50e3b4f) the tree stage ends at -2.91 ns (TNS -1,541.5 ns) and global routing at 45 units of overflow, unrepaired at -5.87 ns; its detailed routing converged once, then after 681 antenna diodes ended its last iteration with one violation, and a second antenna round (135 diodes) was being routed when the run was stopped at landing. The three-cycle meter charge of commit 26afccf takes the tree stage to -1.58 ns (TNS -427.8 ns, grt-final-3), where the per-meter refill is now the worst path, but global routing left 1,139 units of overflow beside the rule banks.
+- The final revision is not routed. Its meters came out far larger than planned: hierarchical synthesis gives the meter bank 8,278 cells and 121,388 um² (grt-final-4), against the estimate of about 2,500 cells, and the final revision places at 48.9 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows. On the base's floorplan global routing overflowed beside the rule banks (1,139 units, grt-final-3). With its macros 60 um apart in their rows (commit 612a36b, the outline and pins unchanged) the tree stage ends at -0.97 ns (TNS -102.6 ns) and global routing at 24 units of overflow in channel T (route-final-3); with 90 um at -1.60 ns and 37 units (grt-final-5). Global routing with overflow skips its repair, and there the clock tree's inner nets, which cross two to four macro rows, put the rule banks' registers at 9.43 ns of clock arrival, so setup stood at -10.33 ns and hold at -4.23 ns. Repairing anyway (commit 2f59293, reverted) took setup to -7.62 ns but its hold repair did not converge. route-final-3's detailed routing (14 threads) went from 79,784 violations after its first iteration to 1,212 after its tenth, and was stopped at landing. The first meter patch's run (route-final-2, commit 50e3b4f) had converged once and then looped on antenna repair.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
 
