@@ -50,7 +50,7 @@ The repair at global routing was tried on this database with the overflow left (
 Detailed routing
 ----------------
 
-Detailed routing started at 08:29 and was stopped at landing during its tenth iteration, about 2 hours later. Its violations by iteration::
+Detailed routing started at 08:29 and was stopped at landing during its eleventh iteration, about 2 hours later. Its violations by iteration::
 
     0: 79,784   1: 43,675   2: 41,152   3: 8,098   4: 4,405
     5: 3,256    6: 2,813    7: 2,401    8: 1,547   9: 1,212

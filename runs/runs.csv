@@ -71,4 +71,4 @@ route-final-2,50e3b4f (final revision: make final-layout; first meter patch),det
 grt-49,a434078 (hierarchical synthesis; rule stage fenced into channel R during global placement),global routing (no repair: overflow left),-1.51 after the tree; -7.24 at global routing,-715.5 after the tree; -2859.5 at global routing,0.03 after the tree; -9.27 at global routing,850 (Metal4 443; 746 in gcells without tracks over the rule banks),not routed,732720 after global placement (check-place 38.1 %),not counted,the fenced stage's nets all cross a macro row; first-match path runs the channel's length three times; taken out again in 612a36b
 grt-final-4,a434078 (final revision of 26afccf; hierarchical synthesis; rule stage fenced),clock tree (stopped in global routing),-3.01 after the tree,-1913.1 after the tree,-0.23 after the tree,not reported,not routed,not measured,8278 cells in the meter bank (121388 um2),meter bank spread along the west channel from the band to channel T; taken out again in 612a36b
 grt-final-5,612a36b (final revision of 26afccf; macros 90 um apart; make final-layout FINAL_STAGE=grt),global routing (no repair: overflow left),-1.60 after the tree; -9.75 at global routing,-344.0 after the tree; -1953.8 at global routing,0.03 after the tree; -2.55 at global routing,37 (36 gcells at the mouths of channel R),not routed,not measured,not counted,final revision with wider macro gaps; not continued (route-final-3 better after the tree)
-route-final-3,612a36b (final revision of 26afccf; macros 60 um apart; make final-layout FINAL_STAGE=grt at 7 threads; detailed routing at 14 threads by ORFS targets),detailed routing (stopped at landing in its tenth iteration: 1212 violations),-0.97 after the tree; -10.33 at global routing,-102.6 after the tree; -2225.3 at global routing,-0.30 after the tree; -4.23 at global routing,24 (21 gcells in channel T),1212 (router; tenth iteration) then stopped,940683 after global placement (check-place 48.9 %),not counted,final revision; clock tree inner nets cross two to four macro rows (register clock arrival 9.43 ns at global routing); repair at global routing with overflow (2f59293) tried and reverted
+route-final-3,612a36b (final revision of 26afccf; macros 60 um apart; make final-layout FINAL_STAGE=grt at 7 threads; detailed routing at 14 threads by ORFS targets),detailed routing (stopped at landing after its tenth iteration at 1212 violations),-0.97 after the tree; -10.33 at global routing,-102.6 after the tree; -2225.3 at global routing,-0.30 after the tree; -4.23 at global routing,24 (21 gcells in channel T),1212 (router; tenth iteration) then stopped,940683 after global placement (check-place 48.9 %),not counted,final revision; clock tree inner nets cross two to four macro rows (register clock arrival 9.43 ns at global routing); repair at global routing with overflow (2f59293) tried and reverted
