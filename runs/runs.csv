@@ -42,7 +42,7 @@ grt-34,8289e19,global routing (flow's own: 100 rounds with 0.05 adjustment and t
 grt-35,8289e19 with soft blockages in channel S (flow/macro_place.tcl),global routing (flow's own; ended with GRT-0116),-1.70,-258.8,0.03,48 after 73 rounds of the flow's global routing,none,882241 (utilization script),not counted,west mouth and macro gaps of channel S at 40 %; worst paths from late rule-bank registers (4.50 ns) to first-match registers (3.37 ns); 1414 hold buffers; 45.9 %
 grt-35 rebuild,00177a2,clock tree,-1.70,-258.8,0.03,not run,none,not counted,not counted,rebuilt from a clean folder: the same figures as grt-35; tree branches up to 1.8 mm across the macro rows
 grt-36,8578aa6,global routing,-0.98 after the tree; -1.78 at global routing,-174.9 after the tree; -442.7 at global routing,0.03,none (0 after 17 extra rounds),none,858919 (utilization script),not counted,clock trunk with one tap per register strip; channel S blockages 20 % over 120 um; 715 hold buffers; 44.7 %
-grt-37,0e73a0d,global routing,-0.90 after the tree; -1.65 at global routing,-169.1 after the tree; -469.6 at global routing,0.03,none,not counted,not counted,clock gates drive distant branch roots through a buf_16; 714 hold buffers
+grt-37,0e73a0d,global routing,-0.90 after the tree; -1.65 at global routing,-169.1 after the tree; -469.6 at global routing,0.03,none,not routed,not counted,not counted,clock gates drive distant branch roots through a buf_16; 714 hold buffers
 route-36,8578aa6,GDS and whole sign-off,-2.946 (signoff slow func),-659.3 (signoff),-0.175 (signoff typ),none,0 (router); signoff drc passes,860960 (check-place),not counted,first routed database; LVS DRC IR antenna equivalence gatesim pass; electrical and clock slew open
 route-37,0e73a0d,GDS and whole sign-off (SIGNOFF OPEN: 26 passed),-2.905 (signoff slow func),-682.3 (signoff),-0.079 (signoff typ; slow and fast met),none,0 (router); signoff drc passes,861580 (signoff cell_area_um2),not counted,open: slack clocks electrical; ECO stage stopped in incremental global routing after 35 minutes
 grt-38,0e73a0d with SKIP_INCREMENTAL_REPAIR=0 on the command line,global routing with repair,-1.35 at global routing,-354.7 at global routing,not measured,none,none,not counted,not counted,repair at global routing on grt-37's tree: 170 slew and 12 capacitance violations found with global routing parasitics; 168 buffers; 14 minutes; not routed further
