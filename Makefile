@@ -70,7 +70,7 @@ place: floorplan
 
 cts: place
 	$(call run_stage,cts,place,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,\
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,CLOCK_COLUMN_TREES=$(CLOCK_COLUMN_TREES))
 
 # global routing is judged before detailed routing starts
 grt: cts
@@ -131,7 +131,7 @@ FINAL_STAGE ?= final
 .PHONY: final-layout
 final-layout: final-src
 	$(MAKE) $(FINAL_STAGE) WORK=$(FINAL_WORK) VERILOG_FILES="$$(ls $(FINAL_DIR)/src/rtl/*.sv | sort | tr '\n' ' ')" \
-	  MACRO_ROW_SPACING=$(FINAL_MACRO_ROW_SPACING)
+	  MACRO_ROW_SPACING=$(FINAL_MACRO_ROW_SPACING) CLOCK_COLUMN_TREES=$(FINAL_CLOCK_COLUMN_TREES)
 
 utilization: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=3_9_utilization

@@ -3,8 +3,11 @@
 # narrow channels that is often the band or another channel, so the leaf net crossed a macro
 # row to reach its eight registers. Each leaf buffer is put at the centre of its sinks
 # before the tree is legalized; the net above it then crosses the row once for all its
-# leaves (runs grt-25 and grt-26).
+# leaves (runs grt-25 and grt-26). With CLOCK_COLUMN_TREES set, only buffers that drive
+# sinks move, since moving every clock driver to its loads also pulled the trunk and the
+# taps off the east channel.
 set block [ord::get_db_block]
+set column_trees [expr {[info exists ::env(CLOCK_COLUMN_TREES)] && $::env(CLOCK_COLUMN_TREES)}]
 set moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -20,7 +23,7 @@ foreach net [$block getNets] {
       set driver $inst
       continue
     }
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || ($column_trees && [regexp {^sg13g2_(buf|inv|dly)} [[$inst getMaster] getName]])} {
       set leaf 0
       break
     }

@@ -12,23 +12,24 @@ set core [$block getCoreArea]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set clock_net [$block findNet core_clk]
 
-# macro rows, merged by their vertical extent
+# macro rows, merged by their vertical extent, with their west and east ends
 set spans {}
 set macro_east [$core xMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend spans [list [$box yMin] [$box yMax]]
+    lappend spans [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
     set macro_east [expr {max($macro_east, [$box xMax])}]
   }
 }
 set rows {}
 foreach span [lsort -integer -index 0 $spans] {
-  lassign $span low high
+  lassign $span low high west east
   if {[llength $rows] > 0 && $low <= [lindex $rows end 1]} {
-    lset rows end 1 [expr {max($high, [lindex $rows end 1])}]
+    lassign [lindex $rows end] row_low row_high row_west row_east
+    lset rows end [list $row_low [expr {max($high, $row_high)}] [expr {min($west, $row_west)}] [expr {max($east, $row_east)}]]
   } else {
-    lappend rows [list $low $high]
+    lappend rows [list $low $high $west $east]
   }
 }
 
@@ -47,13 +48,34 @@ if {[llength $strips] < 2} {
   error "clock_trunk: found [llength $strips] register strips"
 }
 
-# every clock pin on core_clk goes to the strip nearest its height
-set members [lrepeat [llength $strips] {}]
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
+# With CLOCK_COLUMN_TREES set, clock pins beside a macro row, west or east of its macros,
+# go to a column tree of their own. Given to the nearest strip, they stretched that
+# strip's tree over the rows, and the tree builder put branch buffers on the far side of a
+# row (run route-final-3). Every other pin goes to the strip nearest its height.
+set column_trees [expr {[info exists ::env(CLOCK_COLUMN_TREES)] && $::env(CLOCK_COLUMN_TREES)}]
+
+proc mean_of {pins axis} {
+  set sum 0.0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum [expr {$sum + [set $axis]}]
   }
+  return [expr {round($sum / [llength $pins])}]
+}
+
+proc region_of {iterm rows strips column_trees} {
   lassign [$iterm getAvgXY] found x y
+  if {$column_trees} {
+    foreach row $rows {
+      lassign $row low high west east
+      if {$y > $low && $y < $high && $x < $west} {
+        return west
+      }
+      if {$y > $low && $y < $high && $x > $east} {
+        return east
+      }
+    }
+  }
   set best 0
   set best_distance ""
   set index 0
@@ -66,7 +88,73 @@ foreach iterm [$clock_net getITerms] {
     }
     incr index
   }
-  lset members $best [concat [lindex $members $best] [list $iterm]]
+  return $best
+}
+
+# A clock gate whose registers stand in several strips or columns gets a copy in each of
+# them, with the same enable and test inputs, so that no branch under a gate crosses a
+# row. The rule stage's request gate in channel R clocked registers in channel T 1.7 ns
+# late at global routing, and hold missed by 1.9 ns (run route-final-4).
+set gate_copies 0
+if {$column_trees} {
+  foreach gate [$block getInsts] {
+    if {![string match *lgcp* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set groups [dict create]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict lappend groups [region_of $iterm $rows $strips $column_trees] $iterm
+      }
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+    # the gate keeps its largest group
+    set largest [lindex [lsort -integer -decreasing -index 1 [lmap {region pins} $groups {list $region [llength $pins]}]] 0 0]
+    dict for {region pins} $groups {
+      if {$region eq $largest} {
+        continue
+      }
+      set name "[$gate getName]_$region"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      $copy setLocation [mean_of $pins x] [mean_of $pins y]
+      $copy setPlacementStatus PLACED
+      foreach pin {CLK GATE SCE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set branch [odb::dbNet_create $block ${name}_gclk]
+      $branch setSigType CLOCK
+      [$copy findITerm GCLK] connect $branch
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      incr gate_copies
+    }
+  }
+  puts "clock_trunk: $gate_copies clock gate copies for registers in other strips or columns"
+}
+
+set members [lrepeat [llength $strips] {}]
+set columns [dict create west {} east {}]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set region [region_of $iterm $rows $strips $column_trees]
+  if {$region in {west east}} {
+    dict lappend columns $region $iterm
+  } else {
+    lset members $region [concat [lindex $members $region] [list $iterm]]
+  }
 }
 
 # root at the clock pin, then one repeater and one tap per strip, south to north
@@ -80,6 +168,7 @@ $upstream setSigType CLOCK
 [$root findITerm X] connect $upstream
 
 set trunk_x [expr {($macro_east + [$core xMax]) / 2}]
+set trunk_nets {}
 set index 0
 foreach strip $strips {
   lassign $strip low high
@@ -105,8 +194,62 @@ foreach strip $strips {
   }
   puts [format "clock_trunk: strip %d from %.1f to %.1f um, %d clock pins" \
     $index [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] [llength [lindex $members $index]]]
+  lappend trunk_nets [list $y $trunk]
   set upstream $trunk
   incr index
+}
+
+proc tap_for {block master name location upstream pins} {
+  set tap [odb::dbInst_create $block $master clock_tap_$name]
+  $tap setLocation {*}$location
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $upstream
+  set tap_net [odb::dbNet_create $block clock_tap_net_$name]
+  $tap_net setSigType CLOCK
+  [$tap findITerm X] connect $tap_net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+}
+
+
+# east column: a tap beside the trunk repeater nearest the column's mean height
+set pins [dict get $columns east]
+if {[llength $pins] > 0} {
+  set y [mean_of $pins y]
+  set nearest [lindex [lsort -integer -index 0 [lmap item $trunk_nets {list [expr {abs([lindex $item 0] - $y)}] [lindex $item 1]}]] 0 1]
+  tap_for $block $trunk_master east [list [expr {$trunk_x - 40 * $dbu}] $y] $nearest $pins
+  puts "clock_trunk: east column, [llength $pins] clock pins"
+}
+
+# West column: its tap is fed along the band from the trunk's first repeater, with a
+# repeater every 400 um at most, since the rows leave no other way west.
+set pins [dict get $columns west]
+if {[llength $pins] > 0} {
+  set column_x [mean_of $pins x]
+  set band_y [lindex $trunk_nets 0 0]
+  set tap_y [mean_of $pins y]
+  set path [expr {$trunk_x - $column_x + abs($tap_y - $band_y)}]
+  set count [expr {int(ceil(double($path) / (400 * $dbu)))}]
+  set upstream [lindex $trunk_nets 0 1]
+  for {set step 1} {$step < $count} {incr step} {
+    set travelled [expr {$path * $step / $count}]
+    if {$travelled <= $trunk_x - $column_x} {
+      set location [list [expr {$trunk_x - $travelled}] $band_y]
+    } else {
+      set location [list $column_x [expr {$band_y + ($tap_y > $band_y ? 1 : -1) * ($travelled - ($trunk_x - $column_x))}]]
+    }
+    set repeater [odb::dbInst_create $block $trunk_master clock_west_feed_$step]
+    $repeater setLocation {*}$location
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $upstream
+    set upstream [odb::dbNet_create $block clock_west_feed_net_$step]
+    $upstream setSigType CLOCK
+    [$repeater findITerm X] connect $upstream
+  }
+  tap_for $block $trunk_master west [list $column_x $tap_y] $upstream $pins
+  puts "clock_trunk: west column, [llength $pins] clock pins, [expr {$count - 1}] feed repeaters"
 }
 global_connect
 

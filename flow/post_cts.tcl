@@ -1,3 +1,13 @@
+set block [ord::get_db_block]
+foreach saved [expr {[info exists ::tree_blockages] ? $::tree_blockages : {}}] {
+  lassign $saved x_low y_low x_high y_high density soft
+  set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+  $blockage setMaxDensity $density
+  if {$soft} {
+    $blockage setSoft
+  }
+}
+
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # SRAM clock branch
