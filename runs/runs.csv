@@ -72,3 +72,8 @@ grt-49,a434078 (hierarchical synthesis; rule stage fenced into channel R during 
 grt-final-4,a434078 (final revision of 26afccf; hierarchical synthesis; rule stage fenced),clock tree (stopped in global routing),-3.01 after the tree,-1913.1 after the tree,-0.23 after the tree,not reported,not routed,not measured,8278 cells in the meter bank (121388 um2),meter bank spread along the west channel from the band to channel T; taken out again in 612a36b
 grt-final-5,612a36b (final revision of 26afccf; macros 90 um apart; make final-layout FINAL_STAGE=grt),global routing (no repair: overflow left),-1.60 after the tree; -9.75 at global routing,-344.0 after the tree; -1953.8 at global routing,0.03 after the tree; -2.55 at global routing,37 (36 gcells at the mouths of channel R),not routed,not measured,not counted,final revision with wider macro gaps; not continued (route-final-3 better after the tree)
 route-final-3,612a36b (final revision of 26afccf; macros 60 um apart; make final-layout FINAL_STAGE=grt at 7 threads; detailed routing at 14 threads by ORFS targets),detailed routing (stopped at landing after its tenth iteration at 1212 violations),-0.97 after the tree; -10.33 at global routing,-102.6 after the tree; -2225.3 at global routing,-0.30 after the tree; -4.23 at global routing,24 (21 gcells in channel T),1212 (router; tenth iteration) then stopped,940683 after global placement (check-place 48.9 %),not counted,final revision; clock tree inner nets cross two to four macro rows (register clock arrival 9.43 ns at global routing); repair at global routing with overflow (2f59293) tried and reverted
+grt-final-6,612a36b with column trees (final revision; route-final-3's placement; not kept),global routing (no repair: overflow left),-1.56 after the tree (own STA); -7.55 at global routing,-176.5 after the tree (flow); -2064.5 at global routing,-3.04 at global routing,20 (17 gcells in channel T),not routed,not measured,not counted,west and east column trees and leaf buffers alone moved; strip trees still had branch buffers in the band and over the top row (blockage boxes)
+grt-final-7,612a36b with column trees and density blockages out during the tree (final revision; route-final-3's placement),global routing (no repair: overflow left),-2.27 after the tree (own STA; one meter path); -5.07 at global routing,-146.2 after the tree (flow); -1525.8 at global routing,-1.95 at global routing,28 (25 gcells at x 1382-1390 um in channel T),not routed,not measured,not counted,register arrivals 3.43 to 4.06 ns; request gate's branch crossed to channel T and missed hold by 1.95 ns
+grt-final-8,18c4abc (final revision; route-final-3's placement; make final-layout FINAL_STAGE=grt),global routing (no repair: overflow left),-1.46 after the tree (own STA); -0.91 (flow); -4.19 at global routing,-104.3 after the tree (flow); -1473.3 at global routing,-1.57 at global routing,15 (x 1382-1397 um in channel T under a TopMetal1 strap),not routed,not measured,not counted,55 clock gate copies; latest launch clock 4.08 ns at global routing against 9.43 ns in route-final-3
+grt-50,18c4abc less gate copies with CLOCK_COLUMN_TREES=1 (base; frozen RTL 9d9d185),global routing with repair,-1.03 after the tree (own STA); -1.006 (flow); -3.04 before and -2.51 after the repair at global routing,-109.2 after the tree (flow); -320.7 after the repair,+0.03 after the repair,0,not routed,not measured,not counted,base with the final revision's tree; key copies placed in the east channel; level 4 to level 5 path 3.2 mm of wire
+grt-51,18c4abc with key copies firm in their channels during global placement (base; not kept),detailed placement (stopped),-6.55 at detailed placement (flow; ideal clocks),-1238.9 at detailed placement,not measured,not routed,not routed,not measured,not counted,region fences stopped global placement (GPL-0301 808 %); firm key arrays filled channel T and the compare logic went to the west street
