@@ -75,7 +75,7 @@ cts: place
 # global routing is judged before detailed routing starts
 grt: cts
 	$(call run_stage,grt,cts,$(ROUTE_INPUTS),$(RESULTS)/5_1_grt.odb,\
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,GLOBAL_ROUTE_REPAIR_OVERFLOW=$(GLOBAL_ROUTE_REPAIR_OVERFLOW))
 
 route: grt
 	$(call run_stage,route,grt,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
@@ -131,7 +131,8 @@ FINAL_STAGE ?= final
 .PHONY: final-layout
 final-layout: final-src
 	$(MAKE) $(FINAL_STAGE) WORK=$(FINAL_WORK) VERILOG_FILES="$$(ls $(FINAL_DIR)/src/rtl/*.sv | sort | tr '\n' ' ')" \
-	  MACRO_ROW_SPACING=$(FINAL_MACRO_ROW_SPACING) CLOCK_COLUMN_TREES=$(FINAL_CLOCK_COLUMN_TREES)
+	  MACRO_ROW_SPACING=$(FINAL_MACRO_ROW_SPACING) CLOCK_COLUMN_TREES=$(FINAL_CLOCK_COLUMN_TREES) \
+	  GLOBAL_ROUTE_REPAIR_OVERFLOW=$(FINAL_GLOBAL_ROUTE_REPAIR_OVERFLOW)
 
 utilization: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=3_9_utilization

@@ -1,5 +1,5 @@
-grt-50: the base with the final revision's clock tree (with grt-51)
-===================================================================
+grt-50: the base with the final revision's clock tree (with grt-51 and grt-52)
+==============================================================================
 
 grt-50 took the frozen RTL (9d9d185) through synthesis, floorplan, placement, clock tree and global routing with the flow of commit 18c4abc, less its clock gate copies, which were added while it ran, and with ``CLOCK_COLUMN_TREES=1`` on the command line (``make grt``, 4 threads). The base's own setting is off. The placement is that of the current flow, run again because the floorplan stage's inputs had changed since route-45. The run asks whether the column trees of the final revision help the base, and where the base's worst paths after the tree come from.
 
@@ -51,7 +51,7 @@ grt-51 tried to move the key copies. During global placement each level's copy w
     [INFO GPL-0019] Utilization:                   808.151 %
     [ERROR GPL-0301] Utilization 808.151 % exceeds 100%.
 
-It counted the same fixed area, about 65,000 um², against every region. With firm registers the placement finished, but detailed placement read -6.55 ns, TNS -1,238.9 ns, against -1.06 ns, TNS -42.9 ns on grt-50's placement (the flow's report with ideal clocks). The key arrays filled channel T, and the placer moved the compare logic of level 4 into the west street, spread from y 19 to 1,387 um. The run was stopped at placement, and the change is not in the flow.
+It counted the same fixed area, about 65,000 um², against every region. With firm registers the placement finished, but detailed placement read -6.55 ns, TNS -1,238.9 ns, against -1.06 ns, TNS -42.9 ns on grt-50's placement (the flow's report with ideal clocks). The key arrays filled channel T, and the placer moved the compare logic of level 4 into the west street, spread from y 19 to 1,387 um. The run was stopped at placement. A second form (grt-52) held all five level copies to channel T and both rule copies to channel R by two regions as wide as the core, which the placer accepted; detailed placement then read -7.27 ns, worst from level 5's node word to level 6's next index, and that run was stopped at placement too. Neither change is in the flow, and why holding the copies in their channels made the compares slower was not analysed.
 
 Not done
 --------

@@ -83,4 +83,4 @@ In grt-final-8 the clock no longer sets the worst paths at global routing. The w
 Not done
 --------
 
-Global routing still ends with overflow, so the flow skips its repair, and none of the three layouts was routed in detail. The after-tree figures of the meter paths (-1.25 ns, refill of meter 3) and of the tree levels (-1.08 ns, level 4 to level 5) are unchanged by the tree. The register arrivals in grt-final-8 reach 4.46 ns against 4.06 ns in grt-final-7, and the cause was not analysed.
+Global routing still ends with overflow, so the flow skips its repair, and none of the three layouts was routed in detail. The after-tree figures of the meter paths (-1.25 ns, refill of meter 3) and of the tree levels (-1.08 ns, level 4 to level 5) are unchanged by the tree. The register arrivals in grt-final-8 reach 4.47 ns against 4.06 ns in grt-final-7. The late registers are all behind clock gates: those of a copy of meter 2's word gate (4.47 ns) and level 5's key registers (4.29 to 4.33 ns), whose gate takes its clock at a leaf of its strip's tree and adds its own delay and a branch of five levels. Why the copies made this tail longer was not analysed.

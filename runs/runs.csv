@@ -77,3 +77,4 @@ grt-final-7,612a36b with column trees and density blockages out during the tree 
 grt-final-8,18c4abc (final revision; route-final-3's placement; make final-layout FINAL_STAGE=grt),global routing (no repair: overflow left),-1.46 after the tree (own STA); -0.91 (flow); -4.19 at global routing,-104.3 after the tree (flow); -1473.3 at global routing,-1.57 at global routing,15 (x 1382-1397 um in channel T under a TopMetal1 strap),not routed,not measured,not counted,55 clock gate copies; latest launch clock 4.08 ns at global routing against 9.43 ns in route-final-3
 grt-50,18c4abc less gate copies with CLOCK_COLUMN_TREES=1 (base; frozen RTL 9d9d185),global routing with repair,-1.03 after the tree (own STA); -1.006 (flow); -3.04 before and -2.51 after the repair at global routing,-109.2 after the tree (flow); -320.7 after the repair,+0.03 after the repair,0,not routed,not measured,not counted,base with the final revision's tree; key copies placed in the east channel; level 4 to level 5 path 3.2 mm of wire
 grt-51,18c4abc with key copies firm in their channels during global placement (base; not kept),detailed placement (stopped),-6.55 at detailed placement (flow; ideal clocks),-1238.9 at detailed placement,not measured,not routed,not routed,not measured,not counted,region fences stopped global placement (GPL-0301 808 %); firm key arrays filled channel T and the compare logic went to the west street
+grt-52,18c4abc with the key copies held to channels T and R by core-wide regions during global placement (base; not kept),detailed placement (stopped),-7.27 at detailed placement (flow; ideal clocks),-795.41 at detailed placement,not measured,not routed,not routed,not measured,not counted,worst from level 5's node word to level 6's next index

@@ -8,7 +8,7 @@ The picture is the final database of run route-45 (its view is offset from the d
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, and grt-50 takes the base through the same tree; grt-51 held the base's key copies in their channels during placement and was stopped there. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ Closed:
 - Hand-off views (`make handoff`): GDS, LEF abstract, Liberty models of the slow and fast corners each written in a session of its own, netlists with and without supplies, sign-off's SPEF, the SDC of both modes and the pin order, read back against the database. Tried on eco-50's layout: 445 signal pins, outline 2,144.1 x 1,532.1 um, every clock-to-output arc faster in the fast model; the check fails on a slow model labelled as the fast one.
 
 Open:
-- Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns. Three different attempts have missed it: the rule merge one cycle later (grt-46, withdrawn), repair rounds that keep the routed wires (eco-53, eco-54), and hierarchical synthesis with the rule stage fenced into its channel (grt-49). It stays listed with eco-50's figure and cause, and the hand-off views are written from eco-50's layout. With the final revision's clock tree on the base (grt-50, -1.03 ns after the tree) the launch and capture clocks of the worst paths differ by less than 0.01 ns, so the clock is not the cause. The placer keeps every level's 256-bit key copy in the east channel where the key enters, not beside the level's compare in channel T, and the path from level 4's node word to level 5's next index runs about 3.2 mm of wire in one cycle. Holding the key copies firm in their channels during placement (grt-51) filled channel T and pushed the compare logic into the west street (-6.55 ns at placement), and OpenROAD's region fences stopped the placer (GPL-0301).
+- Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns. Three different attempts have missed it: the rule merge one cycle later (grt-46, withdrawn), repair rounds that keep the routed wires (eco-53, eco-54), and hierarchical synthesis with the rule stage fenced into its channel (grt-49). It stays listed with eco-50's figure and cause, and the hand-off views are written from eco-50's layout. With the final revision's clock tree on the base (grt-50, -1.03 ns after the tree) the launch and capture clocks of the worst paths differ by less than 0.01 ns, so the clock is not the cause. The placer keeps every level's 256-bit key copy in the east channel where the key enters, not beside the level's compare in channel T, and the path from level 4's node word to level 5's next index runs about 3.2 mm of wire in one cycle. Holding the key copies firm in their channels during placement (grt-51) filled channel T and pushed the compare logic into the west street (-6.55 ns at placement), OpenROAD's region fences beside each macro stopped the placer (GPL-0301), and core-wide regions for channels T and R gave -7.27 ns at placement (grt-52).
 - Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits the capacitances to sign-off's extraction (flow/layer_rc.tcl), and 2e5e03f the resistances too. Read on eco-45's global routing, the fitted set gives -2.31 ns against sign-off's -2.175 ns, but TNS -439.4 ns against -183.1 ns, for a reason not found yet. With the first fit the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too. It lies under a TopMetal1 strap of the core grid, whose via stacks down to each Metal1 rail take horizontal tracks there, and a repair with overflow left stopped (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
 - The ECO stage. By default it routes every net again after its repair: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss. With ECO_ROUTE=incremental (commit 5ba4b25) the unchanged nets keep their wires and a round routes in 15 to 17 minutes. Two rounds from eco-50 (eco-53, eco-54) took the slew misses from 280 to 145 and capacitance from 35 to 1, met hold at every corner and the register clock slew, and halved the failing endpoints, but the worst slack went from -2.02 to -2.54 and -2.72 ns with TNS near -260 ns, and port skew in shift mode reached 0.62 ns against 0.6. Each round's repair read about 0.8 ns better than sign-off after routing, because its new nets carry a placement estimate. The worst path crosses four wires of 370 to 450 fF between the rule stage's word select, key word mux, compare and first-match merge, which sizing and buffering cannot shorten; the rule stage's cells have to stand together (placement regions) or the path needs another register before an ECO can close it. Hierarchical synthesis keeps every unit's name at 2.7 % less cell area (synth-hier-1). With it the rule stage was fenced into channel R for global placement (grt-49): the tree stage then ended at -1.51 ns (TNS -715.5 ns) against -1.12 ns flat, because every net between the fenced stage and channels T and S crosses a row of macros, global routing left 850 units of overflow over the rule banks, and the first-match path ran the 2,144 um channel three times. Hierarchical synthesis also optimizes no path across a module's edge, and the tree levels' paths got worse with it. The flow is flat again. The first form of the incremental round (eco-52) let the incremental global routing take the wires of 1,640 unchanged nets and read -4.62 ns. A whole sign-off of eco-54 passed 26 groups, DRC and LVS among them, with slack, clocks and electrical open.
 - A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
