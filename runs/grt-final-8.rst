@@ -1,5 +1,5 @@
-grt-final-8: the final revision's clock tree by strips and columns (with grt-final-6 and grt-final-7)
-=====================================================================================================
+grt-final-8: the final revision's clock tree by strips and columns (with grt-final-6, -7 and -9)
+=================================================================================================
 
 The three runs take route-final-3's synthesis, floorplan and placement of the final revision (commit 26afccf's meters, macros 60 um apart) through the clock tree and global routing again, each with one more change to the tree, 8 threads (grt-final-6 4 threads). grt-final-8 is ``make final-layout FINAL_STAGE=grt`` at commit 18c4abc. The placement is unchanged, so the differences come from the tree alone.
 
@@ -80,7 +80,30 @@ The first row of setup figures is one STA script run on each tree database; the 
 
 In grt-final-8 the clock no longer sets the worst paths at global routing. The worst setup paths are the rule stage's, unrepaired (for example bank 0's prefix bit 29 to the first-match stream index, -3.83 ns, launch 4.04 ns, capture 3.95 ns), and the worst hold is a level's next index into the next macro's address (-1.57 ns), which the repair would delay. The overflow stands in one column, x 1,382 to 1,397 um, from y 1,217 to 1,425 um across channel T, where a TopMetal1 strap of the core grid (x 1,387.5 um) has via stacks down to every Metal1 rail (Metal2 2, Metal3 6, Metal5 7 units).
 
+grt-final-9: repair with overflow left
+--------------------------------------
+
+grt-final-9 took grt-final-8's tree database through global routing, the repair on its parasitics (repair_design, then setup and hold), a detailed placement and a new global routing from the start, since the incremental passes stop on overflow. These are the steps of the reverted commit 2f59293, whose hold repair had not converged on route-final-3's tree; here they ended in 56 minutes (5 threads), and commit 2866a01 puts them in the final revision's flow (``GLOBAL_ROUTE_REPAIR_OVERFLOW``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own STA, global routing parasitics, slow corner)
+     - grt-final-8
+     - grt-final-9
+   * - overflow (units)
+     - 15 (Metal2 2, Metal3 6, Metal5 7)
+     - 10 (Metal3 6, Metal5 4), same column in channel T
+   * - setup, TNS (ns)
+     - -4.19, -1,473.3
+     - -2.45, -1,041.2
+   * - hold (ns)
+     - -1.57
+     - -0.17
+
+The repair's own report ended at -1.995 ns of setup and -1.265 ns of hold on the first routing's parasitics, with hold unrepaired at the leaf table's address pins (RSZ-0064), which take the next index from level 6 with the macro clock 0.5 ns early. Of the 60 worst setup endpoints after the new routing, 47 are the rule stage's first match (bank 0's prefix to the matched rule index, -2.45 ns) and 13 the core reset into the meters' charge registers (-2.29 ns).
+
 Not done
 --------
 
-Global routing still ends with overflow, so the flow skips its repair, and none of the three layouts was routed in detail. The after-tree figures of the meter paths (-1.25 ns, refill of meter 3) and of the tree levels (-1.08 ns, level 4 to level 5) are unchanged by the tree. The register arrivals in grt-final-8 reach 4.47 ns against 4.06 ns in grt-final-7. The late registers are all behind clock gates: those of a copy of meter 2's word gate (4.47 ns) and level 5's key registers (4.29 to 4.33 ns), whose gate takes its clock at a leaf of its strip's tree and adds its own delay and a branch of five levels. Why the copies made this tail longer was not analysed.
+None of these layouts was routed in detail by the time of this record. The after-tree figures of the meter paths (-1.25 ns, refill of meter 3) and of the tree levels (-1.08 ns, level 4 to level 5) are unchanged by the tree. The register arrivals in grt-final-8 reach 4.47 ns against 4.06 ns in grt-final-7. The late registers are all behind clock gates: those of a copy of meter 2's word gate (4.47 ns) and level 5's key registers (4.29 to 4.33 ns), whose gate takes its clock at a leaf of its strip's tree and adds its own delay and a branch of five levels. Why the copies made this tail longer was not analysed.

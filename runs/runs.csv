@@ -78,3 +78,4 @@ grt-final-8,18c4abc (final revision; route-final-3's placement; make final-layou
 grt-50,18c4abc less gate copies with CLOCK_COLUMN_TREES=1 (base; frozen RTL 9d9d185),global routing with repair,-1.03 after the tree (own STA); -1.006 (flow); -3.04 before and -2.51 after the repair at global routing,-109.2 after the tree (flow); -320.7 after the repair,+0.03 after the repair,0,not routed,not measured,not counted,base with the final revision's tree; key copies placed in the east channel; level 4 to level 5 path 3.2 mm of wire
 grt-51,18c4abc with key copies firm in their channels during global placement (base; not kept),detailed placement (stopped),-6.55 at detailed placement (flow; ideal clocks),-1238.9 at detailed placement,not measured,not routed,not routed,not measured,not counted,region fences stopped global placement (GPL-0301 808 %); firm key arrays filled channel T and the compare logic went to the west street
 grt-52,18c4abc with the key copies held to channels T and R by core-wide regions during global placement (base; not kept),detailed placement (stopped),-7.27 at detailed placement (flow; ideal clocks),-795.41 at detailed placement,not measured,not routed,not routed,not measured,not counted,worst from level 5's node word to level 6's next index
+grt-final-9,18c4abc with the repair steps of 2f59293 (in the flow as of 2866a01; final revision; grt-final-8's tree database),global routing with repair and a new routing,-2.45 at global routing (after the repair),-1041.2 at global routing,-0.17 at global routing,10 (Metal3 6; Metal5 4; channel T at x 1382-1390 um),not routed,not measured,not counted,repair with overflow left converged in 56 min; worst: rule stage first match and core reset into the meters
