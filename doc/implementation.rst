@@ -160,7 +160,7 @@ Rows 1 to 6 start 160 um from the west edge of the core, so that a second vertic
 
 Global routing overflowed in every run from grt-7 to grt-35, and ran without overflow from run grt-36 on. The placer judges wire length as if the macros were not there, so it places the two ends of a net that crosses a row straight above each other, and the router crosses the macros instead of taking a detour of several hundred micrometres to a vertical channel. Runs are judged by the global routing probe (make grt-probe), which routes the tree's database for five iterations without layer adjustment and reads the router's total overflow. The south pins in the east window, a layer adjustment of 0.05 for global routing (the placer keeps 0.65 on Metal2 and 0.5 on Metal3, which makes it spread the cells more), and ties and leaf clock buffers placed by the pins they drive brought it from 17,729 (run grt-16) to 9,388 (run grt-28). The configuration port's bus then made most of what was left over the lower rows, and relaying it through channels S, R and T brought the figure to 2,395 (run grt-29). Regions that held each unit to its channel during global placement put every crossing between units straight across the rows and cost 1.0 to 2.7 ns of setup (runs grt-10 to grt-15), and regions for the registers alone spread the logic between them across the rows (run grt-22), so the flow does not use them. Hierarchical synthesis, which keeps every cell's unit name, with the whole rule stage fenced into channel R, put all of that stage's nets to its neighbours across the rows of rule banks, left 850 units of overflow over them, and ended the tree stage at -1.51 ns against -1.12 ns (run grt-49). Buffering each crossing net through the nearest street lengthened the wire by more than the streets relieved (run grt-21).
 
-Apart from those changes, macros in a row stand 30 um apart, and the rows were first placed flush with the west core edge. The macros block Metal1 to Metal4, and Metal5 runs east to west, so a signal crosses a macro row only east of it or in the gaps between its macros. The widest row sets the narrowest part of the east channel, so the row of three tree levels stands at the top, where no signal has to cross it. The macro placement stops if any row leaves less than 120 um of east channel. Soft placement blockages of 40 % stand 60 um deep where each channel opens into the east channel, so that the hops between channels find tracks there. Channel S has them also where it opens into the west street and beside the gaps between the macros of rows 3 and 2, where its nets turn to cross the rows. At 40 % and 60 um they halved the last overflow of global routing (runs grt-34 and grt-35). At 20 %, reaching 120 um into the channel and 60 um beside each gap, and with the clock trunk of section Clock trees in the same run, global routing ended without overflow (run grt-36). The run did not separate the two changes. In the final revision the macros of a row stand 60 um apart, which doubles the vertical tracks of each gap. On the base's spacing its meters crowded the channels, and the nets between channels R and T crossed the rows of rule banks 0 and 1 and of level 2 over the macros, 1,139 units of overflow (run grt-final-3). At 60 um global routing left 24 units in channel T, and at 90 um 37 units at the mouths of channel R (runs route-final-3 and grt-final-5). The outline and the pins are those of the base.
+Apart from those changes, macros in a row stand 30 um apart, and the rows were first placed flush with the west core edge. The macros block Metal1 to Metal4, and Metal5 runs east to west, so a signal crosses a macro row only east of it or in the gaps between its macros. The widest row sets the narrowest part of the east channel, so the row of three tree levels stands at the top, where no signal has to cross it. The macro placement stops if any row leaves less than 120 um of east channel. Soft placement blockages of 40 % stand 60 um deep where each channel opens into the east channel, so that the hops between channels find tracks there. Channel S has them also where it opens into the west street and beside the gaps between the macros of rows 3 and 2, where its nets turn to cross the rows. At 40 % and 60 um they halved the last overflow of global routing (runs grt-34 and grt-35). At 20 %, reaching 120 um into the channel and 60 um beside each gap, and with the clock trunk of section Clock trees in the same run, global routing ended without overflow (run grt-36). The run did not separate the two changes. In the final revision the macros of a row stand 60 um apart, which doubles the vertical tracks of each gap. On the base's spacing its meters crowded the channels, and the nets between channels R and T crossed the rows of rule banks 0 and 1 and of level 2 over the macros, 1,139 units of overflow (run grt-final-3). At 60 um global routing left 24 units in channel T, and at 90 um 37 units at the mouths of channel R (runs route-final-3 and grt-final-5). With the final revision's clock tree of section Clock trees 15 units remain, all in channel T under the TopMetal1 strap at x 1,387.5 um, whose via stacks down to every Metal1 rail take horizontal tracks. The final revision's flow repairs with that overflow left and routes again from the start (``GLOBAL_ROUTE_REPAIR_OVERFLOW``), which left 10 units (run grt-final-9). The outline and the pins are those of the base.
 
 .. list-table:: Row widths against a core of 2,141.28 um
    :header-rows: 1
