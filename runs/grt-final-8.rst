@@ -103,7 +103,14 @@ grt-final-9 took grt-final-8's tree database through global routing, the repair 
 
 The repair's own report ended at -1.995 ns of setup and -1.265 ns of hold on the first routing's parasitics, with hold unrepaired at the leaf table's address pins (RSZ-0064), which take the next index from level 6 with the macro clock 0.5 ns early. Of the 60 worst setup endpoints after the new routing, 47 are the rule stage's first match (bank 0's prefix to the matched rule index, -2.45 ns) and 13 the core reset into the meters' charge registers (-2.29 ns).
 
+Rebuild and detailed routing
+----------------------------
+
+grt-final-10 is ``make final-layout FINAL_STAGE=grt`` at commit 2866a01 in a clean work folder, from synthesis on (8 threads). Its tree stage and its global routing before the repair gave exactly grt-final-8's figures (1,734 leaf balance buffers, register arrivals 3.533 to 4.460 ns, last setup repair -0.907 ns and TNS -104.3 ns, global routing -4.19 ns, -1.56 ns of hold, TNS -1,473.29 ns, 15 units of overflow), so the flow rebuilds them from the committed files. Its repair with overflow left reported the same setup figures as grt-final-9's (-1.995 ns, TNS -944.1 ns) and was stopped at landing during the hold repair.
+
+route-final-4 is detailed routing of grt-final-9's database (ORFS's own step, 6 threads), started to see whether the router converges on it. Violations after each iteration: 76,982, 41,000, 38,915, 8,318, 3,821 (route-final-3 at 14 threads: 79,784, 43,675, 41,152, 8,098, 4,405). The first iteration ended about 40 minutes after the start and the next four within the following hour. The run was stopped at landing after its fifth iteration.
+
 Not done
 --------
 
-None of these layouts was routed in detail by the time of this record. The after-tree figures of the meter paths (-1.25 ns, refill of meter 3) and of the tree levels (-1.08 ns, level 4 to level 5) are unchanged by the tree. The register arrivals in grt-final-8 reach 4.47 ns against 4.06 ns in grt-final-7. The late registers are all behind clock gates: those of a copy of meter 2's word gate (4.47 ns) and level 5's key registers (4.29 to 4.33 ns), whose gate takes its clock at a leaf of its strip's tree and adds its own delay and a branch of five levels. Why the copies made this tail longer was not analysed.
+None of these layouts was routed to the end (route-final-4 was stopped). The after-tree figures of the meter paths (-1.25 ns, refill of meter 3) and of the tree levels (-1.08 ns, level 4 to level 5) are unchanged by the tree. The register arrivals in grt-final-8 reach 4.47 ns against 4.06 ns in grt-final-7. The late registers are all behind clock gates: those of a copy of meter 2's word gate (4.47 ns) and level 5's key registers (4.29 to 4.33 ns), whose gate takes its clock at a leaf of its strip's tree and adds its own delay and a branch of five levels. Why the copies made this tail longer was not analysed.

@@ -79,3 +79,5 @@ grt-50,18c4abc less gate copies with CLOCK_COLUMN_TREES=1 (base; frozen RTL 9d9d
 grt-51,18c4abc with key copies firm in their channels during global placement (base; not kept),detailed placement (stopped),-6.55 at detailed placement (flow; ideal clocks),-1238.9 at detailed placement,not measured,not routed,not routed,not measured,not counted,region fences stopped global placement (GPL-0301 808 %); firm key arrays filled channel T and the compare logic went to the west street
 grt-52,18c4abc with the key copies held to channels T and R by core-wide regions during global placement (base; not kept),detailed placement (stopped),-7.27 at detailed placement (flow; ideal clocks),-795.41 at detailed placement,not measured,not routed,not routed,not measured,not counted,worst from level 5's node word to level 6's next index
 grt-final-9,18c4abc with the repair steps of 2f59293 (in the flow as of 2866a01; final revision; grt-final-8's tree database),global routing with repair and a new routing,-2.45 at global routing (after the repair),-1041.2 at global routing,-0.17 at global routing,10 (Metal3 6; Metal5 4; channel T at x 1382-1390 um),not routed,not measured,not counted,repair with overflow left converged in 56 min; worst: rule stage first match and core reset into the meters
+grt-final-10,2866a01 (final revision; make final-layout FINAL_STAGE=grt in a clean work folder),global routing repair (stopped at landing),-0.907 after the tree (flow); -4.19 at global routing before the repair,-104.3 after the tree (flow); -1473.29 at global routing,-1.56 at global routing,15,not routed,not measured,not counted,rebuild from the committed files; the tree stage and global routing equal grt-final-8's and the repair's setup step grt-final-9's
+route-final-4,2866a01 flow on grt-final-9's database (detailed routing by ORFS's own step; 6 threads),detailed routing (stopped at landing after five iterations),-2.45 at global routing,-1041.2 at global routing,-0.17 at global routing,10,3821 after the fifth iteration,not measured,not counted,violations 76982 / 41000 / 38915 / 8318 / 3821

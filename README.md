@@ -8,7 +8,7 @@ The picture is the final database of run route-45 (its view is offset from the d
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,7 +57,7 @@ Open:
 - The reset bypass's driver, a sg13g2_nand2_1 on 0.49 pF, is the worst slew in every routed run (4.6 ns). repair_design never saw it while the SDC held test_mode constant; the ECO stage of commit 1ea862b repairs with test_mode free and buffered it in eco-51, which was not routed.
 - The eco-50 layout that sign-off reads was made by `make eco` at commit 62aad71 from route-45's layout. At the current commit `make signoff` places again with the fitted wire parasitics and its ECO stage repairs with test_mode free, so it does not rebuild eco-50, and its own result is not yet known.
 - Sign-off's port skew at the slow corner rose from 0.268 ns (eco-45) to 0.426 ns (eco-50) against its bar of 0.5 ns (mean arrival 4.212 to 4.377 ns). Both runs routed the clock nets again after the repair, and the cause of the change was not analysed.
-- The final revision is not routed. Its meters came out far larger than planned: hierarchical synthesis gives the meter bank 8,278 cells and 121,388 um² (grt-final-4), against the estimate of about 2,500 cells, and the final revision places at 48.9 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows. On the base's floorplan global routing overflowed beside the rule banks (1,139 units, grt-final-3). With its macros 60 um apart in their rows (commit 612a36b, the outline and pins unchanged) the tree stage ends at -0.97 ns (TNS -102.6 ns) and global routing at 24 units of overflow in channel T (route-final-3); with 90 um at -1.60 ns and 37 units (grt-final-5). Global routing with overflow skips its repair, and there the clock tree's inner nets, which cross two to four macro rows, put the rule banks' registers at 9.43 ns of clock arrival, so setup stood at -10.33 ns and hold at -4.23 ns. Repairing anyway (commit 2f59293, reverted) took setup to -7.62 ns but its hold repair did not converge. route-final-3's detailed routing (14 threads) went from 79,784 violations after its first iteration to 1,212 after its tenth, and was stopped at landing. The tree's branch buffers had been moved across the rows: the tree builder took the channels' density blockages for hard ones and moved every branch buffer inside the boxes they formed with the macros to their edges, the strips' trees reached over the rows to some 660 registers west and east of them, and the leaf step pulled the trunk off the east channel. Commit 18c4abc gives the final revision (CLOCK_COLUMN_TREES) column trees, takes the blockages out while the tree is built, moves only leaf buffers and copies clock gates whose registers lie in several strips or columns. On route-final-3's placement the latest launch clock among the worst paths at global routing fell from 9.43 to 4.08 ns, and setup and hold before any repair from -10.33 and -4.23 to -4.19 and -1.57 ns (grt-final-8). Global routing still leaves 15 units of overflow under the TopMetal1 strap at x 1,387.5 um in channel T. Commit 2866a01 has the final revision repair anyway and route again from the start (GLOBAL_ROUTE_REPAIR_OVERFLOW), which on the same database ended at -2.45 ns of setup, -0.17 ns of hold and 10 units of overflow (grt-final-9). The worst paths left are the rule stage's first match and the core reset into the meters' charge registers. The final revision has not yet been routed in detail with this flow. The first meter patch's run (route-final-2, commit 50e3b4f) had converged once and then looped on antenna repair.
+- The final revision is not routed. Its meters came out far larger than planned: hierarchical synthesis gives the meter bank 8,278 cells and 121,388 um² (grt-final-4), against the estimate of about 2,500 cells, and the final revision places at 48.9 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows. On the base's floorplan global routing overflowed beside the rule banks (1,139 units, grt-final-3). With its macros 60 um apart in their rows (commit 612a36b, the outline and pins unchanged) the tree stage ends at -0.97 ns (TNS -102.6 ns) and global routing at 24 units of overflow in channel T (route-final-3); with 90 um at -1.60 ns and 37 units (grt-final-5). Global routing with overflow skips its repair, and there the clock tree's inner nets, which cross two to four macro rows, put the rule banks' registers at 9.43 ns of clock arrival, so setup stood at -10.33 ns and hold at -4.23 ns. Repairing anyway (commit 2f59293, reverted) took setup to -7.62 ns but its hold repair did not converge. route-final-3's detailed routing (14 threads) went from 79,784 violations after its first iteration to 1,212 after its tenth, and was stopped at landing. The tree's branch buffers had been moved across the rows: the tree builder took the channels' density blockages for hard ones and moved every branch buffer inside the boxes they formed with the macros to their edges, the strips' trees reached over the rows to some 660 registers west and east of them, and the leaf step pulled the trunk off the east channel. Commit 18c4abc gives the final revision (CLOCK_COLUMN_TREES) column trees, takes the blockages out while the tree is built, moves only leaf buffers and copies clock gates whose registers lie in several strips or columns. On route-final-3's placement the latest launch clock among the worst paths at global routing fell from 9.43 to 4.08 ns, and setup and hold before any repair from -10.33 and -4.23 to -4.19 and -1.57 ns (grt-final-8). Global routing still leaves 15 units of overflow under the TopMetal1 strap at x 1,387.5 um in channel T. Commit 2866a01 has the final revision repair anyway and route again from the start (GLOBAL_ROUTE_REPAIR_OVERFLOW), which on the same database ended at -2.45 ns of setup, -0.17 ns of hold and 10 units of overflow (grt-final-9). The worst paths left are the rule stage's first match and the core reset into the meters' charge registers. A clean `make final-layout FINAL_STAGE=grt` at 2866a01 gave exactly grt-final-8's figures through global routing (grt-final-10, stopped in its repair at landing). Detailed routing of grt-final-9's database went from 76,982 violations after its first iteration to 3,821 after its fifth and was stopped at landing (route-final-4), so the final revision is still not routed to the end. The first meter patch's run (route-final-2, commit 50e3b4f) had converged once and then looped on antenna repair.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
 
