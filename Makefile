@@ -70,9 +70,11 @@ place: floorplan
 	  $(ORFS) KEY_PLACEMENT=$(KEY_PLACEMENT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place,KEY_PLACEMENT=$(KEY_PLACEMENT))
 
+# column trees for the registers west and east of the macro rows (flow/clock_trunk.tcl)
+CLOCK_COLUMN_TREES ?= 1
 cts: place
 	$(call run_stage,cts,place,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,\
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,CLOCK_COLUMN_TREES=$(CLOCK_COLUMN_TREES))
+	  $(ORFS) CLOCK_COLUMN_TREES=$(CLOCK_COLUMN_TREES) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,CLOCK_COLUMN_TREES=$(CLOCK_COLUMN_TREES))
 
 # global routing is judged before detailed routing starts
 grt: cts
