@@ -22,7 +22,7 @@ SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/config.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
   flow/pins.tcl flow/pin_order.cfg flow/post_floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl \
   flow/grid_check.tcl
-PLACE_INPUTS = flow/config.mk flow/place.mk flow/layer_rc.tcl flow/key_placement.tcl flow/post_global_place.tcl flow/tie_regroup.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/check_place.tcl flow/grid_check.tcl
+PLACE_INPUTS = flow/config.mk flow/place.mk flow/layer_rc.tcl flow/post_global_place.tcl flow/tie_regroup.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/check_place.tcl flow/grid_check.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/fanout_trees.tcl flow/macro_clock_pre.tcl flow/post_cts.tcl flow/port_clock_balance.tcl
 ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_layers.tcl
 ECO_INPUTS = flow/eco.tcl flow/layer_rc.tcl flow/route.mk flow/global_route_layers.tcl
@@ -62,13 +62,11 @@ floorplan: synth
 	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,\
 	  $(ORFS) do-floorplan,MACRO_ROW_SPACING=$(MACRO_ROW_SPACING))
 
-# through global placement and the placement checks, as CI runs it; the key copies are
-# spread beside their compares unless KEY_PLACEMENT is 0 (flow/place.mk)
-KEY_PLACEMENT ?= 1
+# through global placement and the placement checks, as CI runs it
 place: floorplan
 	$(call run_stage,place,floorplan,$(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,\
-	  $(ORFS) KEY_PLACEMENT=$(KEY_PLACEMENT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place,KEY_PLACEMENT=$(KEY_PLACEMENT))
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place)
 
 # column trees for the registers west and east of the macro rows (flow/clock_trunk.tcl)
 CLOCK_COLUMN_TREES ?= 1
@@ -135,7 +133,7 @@ FINAL_STAGE ?= final
 .PHONY: final-layout
 final-layout: final-src
 	$(MAKE) $(FINAL_STAGE) WORK=$(FINAL_WORK) VERILOG_FILES="$$(ls $(FINAL_DIR)/src/rtl/*.sv | sort | tr '\n' ' ')" \
-	  MACRO_ROW_SPACING=$(FINAL_MACRO_ROW_SPACING) CLOCK_COLUMN_TREES=$(FINAL_CLOCK_COLUMN_TREES) KEY_PLACEMENT=$(FINAL_KEY_PLACEMENT) \
+	  MACRO_ROW_SPACING=$(FINAL_MACRO_ROW_SPACING) CLOCK_COLUMN_TREES=$(FINAL_CLOCK_COLUMN_TREES) \
 	  GLOBAL_ROUTE_REPAIR_OVERFLOW=$(FINAL_GLOBAL_ROUTE_REPAIR_OVERFLOW)
 
 utilization: place

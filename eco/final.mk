@@ -6,9 +6,6 @@ FINAL_TB_PATCH ?= $(wildcard eco/final_tb.patch)
 FINAL_MACRO_ROW_SPACING ?= 60
 # registers west and east of the macro rows get column trees of their own (flow/clock_trunk.tcl)
 FINAL_CLOCK_COLUMN_TREES ?= 1
-# key copies left where the placer puts them; their spread placement has not been tried on
-# the final revision yet (flow/key_placement.tcl)
-FINAL_KEY_PLACEMENT ?= 0
 # global routing with some overflow left still repairs and routes again (flow/global_route.tcl)
 FINAL_GLOBAL_ROUTE_REPAIR_OVERFLOW ?= 1
 FINAL_SRC_INPUTS = $(sort $(wildcard rtl/* tb/* doc/*)) design.json eco/final.mk $(FINAL_RTL_PATCH) $(FINAL_TB_PATCH)
