@@ -160,6 +160,8 @@ Rows 1 to 6 start 160 um from the west edge of the core, so that a second vertic
 
 Global routing overflowed in every run from grt-7 to grt-35, and ran without overflow from run grt-36 on. The placer judges wire length as if the macros were not there, so it places the two ends of a net that crosses a row straight above each other, and the router crosses the macros instead of taking a detour of several hundred micrometres to a vertical channel. Runs are judged by the global routing probe (make grt-probe), which routes the tree's database for five iterations without layer adjustment and reads the router's total overflow. The south pins in the east window, a layer adjustment of 0.05 for global routing (the placer keeps 0.65 on Metal2 and 0.5 on Metal3, which makes it spread the cells more), and ties and leaf clock buffers placed by the pins they drive brought it from 17,729 (run grt-16) to 9,388 (run grt-28). The configuration port's bus then made most of what was left over the lower rows, and relaying it through channels S, R and T brought the figure to 2,395 (run grt-29). Regions that held each unit to its channel during global placement put every crossing between units straight across the rows and cost 1.0 to 2.7 ns of setup (runs grt-10 to grt-15), and regions for the registers alone spread the logic between them across the rows (run grt-22), so the flow does not use them. Hierarchical synthesis, which keeps every cell's unit name, with the whole rule stage fenced into channel R, put all of that stage's nets to its neighbours across the rows of rule banks, left 850 units of overflow over them, and ended the tree stage at -1.51 ns against -1.12 ns (run grt-49). Buffering each crossing net through the nearest street lengthened the wire by more than the streets relieved (run grt-21).
 
+The key copies are placed by the placer too, against the plan. Every tree level and each half of the rule stage has its own 256-bit key register, loaded from the previous stage's copy. Left free, the placer keeps all seven copies together in the east channel where the key enters, because the 256 nets that tie each copy to the next outweigh the few nets of its compare, which timing-driven placement weights by 1.39 at most (run grt-53). Each level's field select then goes from its node word in channel T to the east channel and the selected field comes back, about 3.2 mm of wire in the compare cycle, and this sets the base's worst paths after the tree (-1.03 ns, run grt-50). Holding each copy firm during global placement on a sparse lattice over its half of channel T beside its macro (the rule stage's copies in channel R), with the timing weight limit raised from 1.9 to 8, brought detailed placement to -0.26 ns and the tree stage to -0.50 ns. But the chains between the copies then ran along channel T and across the rows to channel R, the placement's wire length grew from 3.80 to 5.14 m, and global routing ended with 22,285 units of overflow over the rows (run grt-57). The flow therefore leaves the copies to the placer. Rows of the same registers packed tight, instead of the lattice, left the compare logic no room beside them (run grt-51), the lattice alone gave -1.81 ns at detailed placement and the higher weights alone -0.83 ns (runs grt-55 and grt-54).
+
 Apart from those changes, macros in a row stand 30 um apart, and the rows were first placed flush with the west core edge. The macros block Metal1 to Metal4, and Metal5 runs east to west, so a signal crosses a macro row only east of it or in the gaps between its macros. The widest row sets the narrowest part of the east channel, so the row of three tree levels stands at the top, where no signal has to cross it. The macro placement stops if any row leaves less than 120 um of east channel. Soft placement blockages of 40 % stand 60 um deep where each channel opens into the east channel, so that the hops between channels find tracks there. Channel S has them also where it opens into the west street and beside the gaps between the macros of rows 3 and 2, where its nets turn to cross the rows. At 40 % and 60 um they halved the last overflow of global routing (runs grt-34 and grt-35). At 20 %, reaching 120 um into the channel and 60 um beside each gap, and with the clock trunk of section Clock trees in the same run, global routing ended without overflow (run grt-36). The run did not separate the two changes. In the final revision the macros of a row stand 60 um apart, which doubles the vertical tracks of each gap. On the base's spacing its meters crowded the channels, and the nets between channels R and T crossed the rows of rule banks 0 and 1 and of level 2 over the macros, 1,139 units of overflow (run grt-final-3). At 60 um global routing left 24 units in channel T, and at 90 um 37 units at the mouths of channel R (runs route-final-3 and grt-final-5). With the final revision's clock tree of section Clock trees 15 units remain, all in channel T under the TopMetal1 strap at x 1,387.5 um, whose via stacks down to every Metal1 rail take horizontal tracks. The final revision's flow repairs with that overflow left and routes again from the start (``GLOBAL_ROUTE_REPAIR_OVERFLOW``), which left 10 units (run grt-final-9). The outline and the pins are those of the base.
 
 .. list-table:: Row widths against a core of 2,141.28 um
@@ -302,7 +304,7 @@ Clock trees
 
 A single tree over the whole die did not suit the strips. Its branches crossed the macro rows, up to 1.8 mm for one net, and after the balance below the register arrivals still spread from 3.67 to 4.54 ns, with SRAM read-word registers of the rule banks clocked up to 1.1 ns after the first-match registers they feed (run grt-35). With the trunk the strips' trees reached their registers at 2.58 ns (band) to 3.52 ns (channel R), and buffers in front of the early taps bring the four strips within 0.1 ns of each other (run grt-36).
 
-In the final revision the same trunk did not hold. With the macros 60 um apart, about 500 registers stand east of the rows, 170 west of them and 90 in the gaps between macros, and the strip nearest each register's height took it, so every strip's tree stretched over the rows beside it. The tree builder also takes the channel density blockages of section Rows and the east channel for hard ones, merges them with the macros into a few boxes that span the stack, and moves every branch buffer inside a box to its edge. The strip trees of channels S, R and T had their branch buffers in the band and over the top row, and the leaf placement then pulled the trunk itself off the east channel. At global routing the rule bank registers were clocked at 9.43 ns (run route-final-3). The final revision's flow therefore sets ``CLOCK_COLUMN_TREES``. Registers west and east of a row get a column tree each, the west one fed along the band by repeaters at most 400 um apart, the density blockages are taken out while the tree is built, only leaf buffers move to their sinks, and a clock gate whose registers stand in several strips or columns gets a copy in each of them. The base keeps the trunk as it was routed. Figures are in runs/grt-final-8.rst.
+In the final revision the same trunk did not hold. With the macros 60 um apart, about 500 registers stand east of the rows, 170 west of them and 90 in the gaps between macros, and the strip nearest each register's height took it, so every strip's tree stretched over the rows beside it. The tree builder also takes the channel density blockages of section Rows and the east channel for hard ones, merges them with the macros into a few boxes that span the stack, and moves every branch buffer inside a box to its edge. The strip trees of channels S, R and T had their branch buffers in the band and over the top row, and the leaf placement then pulled the trunk itself off the east channel. At global routing the rule bank registers were clocked at 9.43 ns (run route-final-3). The final revision's flow therefore sets ``CLOCK_COLUMN_TREES``. Registers west and east of a row get a column tree each, the west one fed along the band by repeaters at most 400 um apart, the density blockages are taken out while the tree is built, only leaf buffers move to their sinks, and a clock gate whose registers stand in several strips or columns gets a copy in each of them. Figures are in runs/grt-final-8.rst. The base has used the same trees since commit eec36dc, after they ended its tree stage at -1.03 ns against -1.12 ns and its global routing without overflow against 2 units (run grt-50). Its sign-off layout (eco-50) was routed with the trunk alone.
 
 After the tree is built, every clock net with more than eight loads (the tree builder hangs all clusters of a small tree on its root, 32 under ``ring_clk`` in run grt-37) gets a level of ``sg13g2_buf_16``, each taking a slice of at most eight loads along the longer side of their box, and the tree builder's dummy loads move to the centre of their nets' sinks. A register that hangs on an inner net of the tree gets a ``sg13g2_buf_4`` of its own beside it, which makes its net a leaf. Then every leaf net whose registers are early gets buffers in front of its driver's input, so that the tree's ``sg13g2_buf_16`` still drives the registers, a round at a time, until its mean arrival is within 0.12 ns of the upper quartile of all register arrivals. The late tail is left alone, so it has to be kept short by the tree itself. In run grt-37, with the trunk and the gate drivers, the register arrivals spread from 3.43 to 3.94 ns after 1,156 balance buffers. There the balance buffers (``sg13g2_buf_2``) stood in front of the registers and drove whole leaves, up to 0.11 pF, which gave 2,339 register clock pins a slew over 150 ps at the slow corner (placement parasitics) and 446 at the typical corner in sign-off. With the delays in front of the leaf drivers the worst register clock slew on the same placement is 89 ps at slow, 75 ps at typical and 68 ps at fast, and no clock cell drives more than eight loads (placement parasitics; 108 ps at typical with global routing parasitics).
 

@@ -21,7 +21,7 @@ Figures are from the run named beside each, and each run record names the commit
 | Core clock, slow corner with OCV | 6.72 ns | setup misses by 2.02 ns on 553 endpoints (TNS -260.7 ns), extracted parasitics; route-45 missed by 2.38 ns on 515 (TNS -262.2 ns), eco-45 by 2.17 ns on 404 (TNS -183.1 ns) | eco-50 sign-off |
 | Hold, every corner | 0 ns | met at the slow corner; misses by 0.026 ns on 3 endpoints at the fast corner (the channel T relay's write data); the misses from the scan_in ports are gone. eco-54 met hold at every corner, with setup 2.72 ns short | eco-50 sign-off, eco-54 |
 | Slew and capacitance | 1 ns, 300 fF | 280 pins over the slew limit and 35 over the capacitance limit at the slow corner (route-45: 791 and 80) | eco-50 sign-off |
-| Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); the platform's wire parasitics, which read about 1 ns better than sign-off on the rule stage. With the first wire parasitics fitted to sign-off's extraction (commit 2270327): -1.12 ns, TNS -129.4 ns (grt-48), where route-45's tree reads -1.80 ns, TNS -314.3 ns. The withdrawn delayed rule merge reached -0.41 ns (grt-46); hierarchical synthesis with the rule stage fenced into channel R -1.51 ns, TNS -715.5 ns (grt-49); the final revision's clock tree on the base -1.03 ns, TNS -109.2 ns (grt-50), with launch and capture clocks within 0.01 ns on the worst paths | route-45, grt-42, grt-48, grt-46, grt-49, grt-50 |
+| Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); the platform's wire parasitics, which read about 1 ns better than sign-off on the rule stage. With the first wire parasitics fitted to sign-off's extraction (commit 2270327): -1.12 ns, TNS -129.4 ns (grt-48), where route-45's tree reads -1.80 ns, TNS -314.3 ns. The withdrawn delayed rule merge reached -0.41 ns (grt-46); hierarchical synthesis with the rule stage fenced into channel R -1.51 ns, TNS -715.5 ns (grt-49); the final revision's clock tree on the base -1.03 ns, TNS -109.2 ns (grt-50), with launch and capture clocks within 0.01 ns on the worst paths. With the key copies held beside their compares during placement, -0.26 ns at detailed placement and -0.50 ns after the tree, but 22,285 units of global routing overflow, so not kept (grt-57) | route-45, grt-42, grt-48, grt-46, grt-49, grt-50, grt-57 |
 | Clock tree fanout and register clock slew | 8 loads, 150 ps | fanout met; clock slew 209.2 ps on 2 of 7,226 register clock pins at the typical corner (route-45: 190.7 ps; route-44 met both). Met in eco-53 and eco-54, where the ECO stage moved their leaf buffer to them | eco-50 sign-off, eco-53 |
 | Global routing overflow | none | none for the frozen RTL with channel S at 120 um (route-45, eco-50); 206 units in channel S at 105 um (route-44); 2 and 4 units at x 785 to 792 um in channel S (grt-48, eco-51); final revision 24 units with its macros 60 um apart, 1,139 at 30 um (route-final-3, grt-final-3), 15 units under one TopMetal1 strap in channel T with the new clock tree (grt-final-8), 10 after the repair and a new routing (grt-final-9) | route-45, eco-50, route-44, grt-48, eco-51, route-final-3, grt-final-3, grt-final-8, grt-final-9 |
 | DRC, LVS, routing, antennas | clean | clean (DRC density not checked; LVS with the SRAMs as the kit's black boxes) | eco-50 sign-off |
@@ -48,7 +48,7 @@ Closed:
 - Hand-off views (`make handoff`): GDS, LEF abstract, Liberty models of the slow and fast corners each written in a session of its own, netlists with and without supplies, sign-off's SPEF, the SDC of both modes and the pin order, read back against the database. Tried on eco-50's layout: 445 signal pins, outline 2,144.1 x 1,532.1 um, every clock-to-output arc faster in the fast model; the check fails on a slow model labelled as the fast one.
 
 Open:
-- Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns. Three different attempts have missed it: the rule merge one cycle later (grt-46, withdrawn), repair rounds that keep the routed wires (eco-53, eco-54), and hierarchical synthesis with the rule stage fenced into its channel (grt-49). It stays listed with eco-50's figure and cause, and the hand-off views are written from eco-50's layout. With the final revision's clock tree on the base (grt-50, -1.03 ns after the tree) the launch and capture clocks of the worst paths differ by less than 0.01 ns, so the clock is not the cause. The placer keeps every level's 256-bit key copy in the east channel where the key enters, not beside the level's compare in channel T, and the path from level 4's node word to level 5's next index runs about 3.2 mm of wire in one cycle. Holding the key copies firm in their channels during placement (grt-51) filled channel T and pushed the compare logic into the west street (-6.55 ns at placement), OpenROAD's region fences beside each macro stopped the placer (GPL-0301), and core-wide regions for channels T and R gave -7.27 ns at placement (grt-52).
+- Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns. Three different attempts have missed it: the rule merge one cycle later (grt-46, withdrawn), repair rounds that keep the routed wires (eco-53, eco-54), and hierarchical synthesis with the rule stage fenced into its channel (grt-49). It stays listed with eco-50's figure and cause, and the hand-off views are written from eco-50's layout. With the final revision's clock tree on the base (grt-50, -1.03 ns after the tree) the launch and capture clocks of the worst paths differ by less than 0.01 ns, so the clock is not the cause. The placer keeps every level's 256-bit key copy in the east channel where the key enters, not beside the level's compare in channel T, and the path from level 4's node word to level 5's next index runs about 3.2 mm of wire in one cycle. Holding the key copies firm in their channels during placement (grt-51) filled channel T and pushed the compare logic into the west street (-6.55 ns at placement), OpenROAD's region fences beside each macro stopped the placer (GPL-0301), and core-wide regions for channels T and R gave -7.27 ns at placement (grt-52). Spreading each copy on a sparse lattice over its half of channel T beside its macro (the rule stage's copies in channel R), firm during global placement, with the placer's timing weight limit raised from 1.9 to 8, met the bar at placement (-0.26 ns at detailed placement, -0.50 ns after the tree, grt-56 and grt-57 from commit 6c28e27). But the chains between the copies then ran along channel T and across the rows, the placement's wire length grew from 3.80 to 5.14 m and global routing ended with 22,285 units of overflow, so the change was taken out again (commit 32ad485). Either change alone did not help (grt-54, grt-55). A macro order in which the chain runs one way along channel T was not tried.
 - Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits the capacitances to sign-off's extraction (flow/layer_rc.tcl), and 2e5e03f the resistances too. Read on eco-45's global routing, the fitted set gives -2.31 ns against sign-off's -2.175 ns, but TNS -439.4 ns against -183.1 ns, for a reason not found yet. With the first fit the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too. It lies under a TopMetal1 strap of the core grid, whose via stacks down to each Metal1 rail take horizontal tracks there, and a repair with overflow left stopped (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
 - The ECO stage. By default it routes every net again after its repair: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss. With ECO_ROUTE=incremental (commit 5ba4b25) the unchanged nets keep their wires and a round routes in 15 to 17 minutes. Two rounds from eco-50 (eco-53, eco-54) took the slew misses from 280 to 145 and capacitance from 35 to 1, met hold at every corner and the register clock slew, and halved the failing endpoints, but the worst slack went from -2.02 to -2.54 and -2.72 ns with TNS near -260 ns, and port skew in shift mode reached 0.62 ns against 0.6. Each round's repair read about 0.8 ns better than sign-off after routing, because its new nets carry a placement estimate. The worst path crosses four wires of 370 to 450 fF between the rule stage's word select, key word mux, compare and first-match merge, which sizing and buffering cannot shorten; the rule stage's cells have to stand together (placement regions) or the path needs another register before an ECO can close it. Hierarchical synthesis keeps every unit's name at 2.7 % less cell area (synth-hier-1). With it the rule stage was fenced into channel R for global placement (grt-49): the tree stage then ended at -1.51 ns (TNS -715.5 ns) against -1.12 ns flat, because every net between the fenced stage and channels T and S crosses a row of macros, global routing left 850 units of overflow over the rule banks, and the first-match path ran the 2,144 um channel three times. Hierarchical synthesis also optimizes no path across a module's edge, and the tree levels' paths got worse with it. The flow is flat again. The first form of the incremental round (eco-52) let the incremental global routing take the wires of 1,640 unchanged nets and read -4.62 ns. A whole sign-off of eco-54 passed 26 groups, DRC and LVS among them, with slack, clocks and electrical open.
 - A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
