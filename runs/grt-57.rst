@@ -1,7 +1,7 @@
-grt-57: the base's key copies beside their compares (with grt-53 to grt-56)
-==========================================================================
+grt-57: the base's key copies beside their compares (with grt-53 to grt-56 and grt-58)
+======================================================================================
 
-The five runs place the frozen RTL (9d9d185) on grt-50's synthesis and floorplan. grt-53 to grt-56 are the flow's own steps from global placement to detailed placement, run by hand with one setting changed each (3 threads); grt-56 also built the clock tree (4 threads). grt-57 is ``make grt`` at commit eec36dc, whose flow holds grt-56's settings (commit 6c28e27), in a work folder that kept grt-50's synthesis and floorplan (4 threads). The question was why every level's key copy is placed in the east channel (run grt-50) and how to hold it beside its compare without crowding channel T.
+The six runs place the frozen RTL (9d9d185) on grt-50's synthesis and floorplan. grt-53 to grt-56 and grt-58 are the flow's own steps from global placement to detailed placement, run by hand with one setting changed each (3 threads); grt-56 also built the clock tree (4 threads). grt-57 is ``make grt`` at commit eec36dc, whose flow holds grt-56's settings (commit 6c28e27), in a work folder that kept grt-50's synthesis and floorplan (4 threads). The question was why every level's key copy is placed in the east channel (run grt-50) and how to hold it beside its compare without crowding channel T.
 
 .. image:: grt-57.png
 
@@ -104,11 +104,11 @@ Global routing of grt-57 did not hold the gain. The chains between the copies, w
     Metal4          495541        154048           31.09%             2 /  7 / 5559
     Metal5          590231        251996           42.69%            10 /  1 / 2640
 
-With that overflow the base's flow skips the repair at global routing, and setup read -13.42 ns and hold -22.00 ns on the detoured routes. The lattice and the weights were therefore taken out of the flow again (commit 32ad485).
+The global routing probe (flow/global_route_probe.tcl, five rounds without layer adjustment) on the two detailed placement databases reads the same difference, 1,053 units for grt-53's placement (grt-50's) against 9,943 for grt-56's. With that overflow the base's flow skips the repair at global routing, and setup read -13.42 ns and hold -22.00 ns on the detoured routes. The lattice and the weights were therefore taken out of the flow again (commit 32ad485).
 
-grt-54's placement (higher weights alone) was taken through the tree as well and ended its repair there at -1.035 ns, as grt-50 (-1.006 ns), so the weights alone were not kept either.
+grt-54's placement (higher weights alone) was taken into the tree stage as well, whose repair stood at -1.035 ns when it was stopped, no better than grt-50 (-1.006 ns), so the weights alone were not kept either. grt-58 held only the five level copies on the lattice and left the rule stage's copies free, to take the crossings to channel R off the rows. The placer then put both rule copies in the east channel (median x 1,980 and 1,955 um), far from the matchers in channel R, and detailed placement read -5.18 ns (TNS -871.03 ns), worst from rule bank 2's word select to the first-match register. It was stopped there.
 
 What this leaves
 ----------------
 
-The placement that meets the bar of about 5 % of the period (-0.34 ns, with 0.08 ns to spare) does not route, and the flow keeps grt-50's placement, -1.06 ns at detailed placement and -1.03 ns after the tree. A placement that keeps the compares beside their copies needs room for about 256 more tracks along channel T and a way for the rule stage's copies to be fed without crossing the rows over the macros, for instance the levels' macros in an order in which the chain runs one way along the channel. That was not tried. grt-54, grt-55 and grt-56 were run by hand with the settings on the command line and a copy of the placement script, and grt-57 repeats grt-56 from the committed files of 6c28e27 and eec36dc.
+The placement that meets the bar of about 5 % of the period (-0.34 ns, with 0.08 ns to spare) does not route, and the flow keeps grt-50's placement, -1.06 ns at detailed placement and -1.03 ns after the tree. A placement that keeps the compares beside their copies needs room for about 256 more tracks along channel T and a way for the rule stage's copies to be fed without crossing the rows over the macros, for instance the levels' macros in an order in which the chain runs one way along the channel. That was not tried. grt-54, grt-55, grt-56 and grt-58 were run by hand with the settings on the command line and a copy of the placement script, and grt-57 repeats grt-56 from the committed files of 6c28e27 and eec36dc.

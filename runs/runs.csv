@@ -82,7 +82,8 @@ grt-final-9,18c4abc with the repair steps of 2f59293 (in the flow as of 2866a01;
 grt-final-10,2866a01 (final revision; make final-layout FINAL_STAGE=grt in a clean work folder),global routing repair (stopped at landing),-0.907 after the tree (flow); -4.19 at global routing before the repair,-104.3 after the tree (flow); -1473.29 at global routing,-1.56 at global routing,15,not routed,not measured,not counted,rebuild from the committed files; the tree stage and global routing equal grt-final-8's and the repair's setup step grt-final-9's
 route-final-4,2866a01 flow on grt-final-9's database (detailed routing by ORFS's own step; 6 threads),detailed routing (stopped at landing after five iterations),-2.45 at global routing,-1041.2 at global routing,-0.17 at global routing,10,3821 after the fifth iteration,not measured,not counted,violations 76982 / 41000 / 38915 / 8318 / 3821
 grt-53,7e03fd2 flow on grt-50's floorplan (base; global placement to detailed placement by hand; placer timing weights logged),detailed placement,-1.06 at detailed placement (flow; ideal clocks),-42.88 at detailed placement,not measured,not routed,not routed,not measured,not counted,repeats grt-50's placement; the compare nets get timing weights of 1.39 at most
-grt-54,7e03fd2 flow with -timing_driven_net_weight_max 8 (base; by hand; not kept),tree,-0.83 at detailed placement (flow; ideal clocks); -1.035 in the tree stage's repair (flow),-33.93 at detailed placement,not measured,not measured,not routed,not measured,not counted,key copies stay in the east channel
+grt-54,7e03fd2 flow with -timing_driven_net_weight_max 8 (base; by hand; not kept),tree stage repair (stopped),-0.83 at detailed placement (flow; ideal clocks); -1.035 in the tree stage's repair when stopped (flow),-33.93 at detailed placement,not measured,not measured,not routed,not measured,not counted,key copies stay in the east channel
 grt-55,7e03fd2 flow with the key copies firm on a lattice in their channels during global placement (base; by hand; not kept),detailed placement,-1.81 at detailed placement (flow; ideal clocks),-31.87 at detailed placement,not measured,not routed,not routed,not measured,not counted,worst from level 2's node word to level 3's next index
 grt-56,7e03fd2 flow with the lattice and timing weights up to 8 (base; by hand),tree,-0.26 at detailed placement (flow; ideal clocks); -0.50 after the tree (flow); -0.529 own STA,-1.78 at detailed placement; -11.04 after the tree,+0.03 after the tree (flow),not routed,not routed,not measured,not counted,worst after the tree from level 5's field select to level 6's next index
 grt-57,6c28e27 and eec36dc (base; make grt with grt-50's synthesis and floorplan; not kept),global routing,-0.26 at detailed placement; -0.50 after the tree (flow); -13.42 at global routing (not repaired),-11.04 after the tree; -6795.88 at global routing,-22.00 at global routing,22285 (over the macro rows between y 600 and 1100 um),not routed,not measured,not counted,same placement as grt-56; HPWL 3.80 -> 5.14 M um and global routing wire length 5.88 -> 9.82 M um against grt-50; taken out again in 32ad485
+grt-58,7e03fd2 flow with the five level copies on the lattice and the rule copies free; timing weights up to 8 (base; by hand; not kept),detailed placement (stopped),-5.18 at detailed placement (flow; ideal clocks),-871.03 at detailed placement,not measured,not routed,not routed,not measured,not counted,rule copies placed in the east channel; worst from rule bank 2's word select to the first-match register
