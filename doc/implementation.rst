@@ -304,7 +304,7 @@ Clock trees
 
 A single tree over the whole die did not suit the strips. Its branches crossed the macro rows, up to 1.8 mm for one net, and after the balance below the register arrivals still spread from 3.67 to 4.54 ns, with SRAM read-word registers of the rule banks clocked up to 1.1 ns after the first-match registers they feed (run grt-35). With the trunk the strips' trees reached their registers at 2.58 ns (band) to 3.52 ns (channel R), and buffers in front of the early taps bring the four strips within 0.1 ns of each other (run grt-36).
 
-In the final revision the same trunk did not hold. With the macros 60 um apart, about 500 registers stand east of the rows, 170 west of them and 90 in the gaps between macros, and the strip nearest each register's height took it, so every strip's tree stretched over the rows beside it. The tree builder also takes the channel density blockages of section Rows and the east channel for hard ones, merges them with the macros into a few boxes that span the stack, and moves every branch buffer inside a box to its edge. The strip trees of channels S, R and T had their branch buffers in the band and over the top row, and the leaf placement then pulled the trunk itself off the east channel. At global routing the rule bank registers were clocked at 9.43 ns (run route-final-3). The final revision's flow therefore sets ``CLOCK_COLUMN_TREES``. Registers west and east of a row get a column tree each, the west one fed along the band by repeaters at most 400 um apart, the density blockages are taken out while the tree is built, only leaf buffers move to their sinks, and a clock gate whose registers stand in several strips or columns gets a copy in each of them. Figures are in runs/grt-final-8.rst. The base has used the same trees since commit eec36dc, after they ended its tree stage at -1.03 ns against -1.12 ns and its global routing without overflow against 2 units (run grt-50). Its sign-off layout (eco-50) was routed with the trunk alone.
+In the final revision the same trunk did not hold. With the macros 60 um apart, about 500 registers stand east of the rows, 170 west of them and 90 in the gaps between macros, and the strip nearest each register's height took it, so every strip's tree stretched over the rows beside it. The tree builder also takes the channel density blockages of section Rows and the east channel for hard ones, merges them with the macros into a few boxes that span the stack, and moves every branch buffer inside a box to its edge. The strip trees of channels S, R and T had their branch buffers in the band and over the top row, and the leaf placement then pulled the trunk itself off the east channel. At global routing the rule bank registers were clocked at 9.43 ns (run route-final-3). The final revision's flow therefore sets ``CLOCK_COLUMN_TREES``. Registers west and east of a row get a column tree each, the west one fed along the band by repeaters at most 400 um apart, the density blockages are taken out while the tree is built, only leaf buffers move to their sinks, and a clock gate whose registers stand in several strips or columns gets a copy in each of them. Figures are in runs/grt-final-8.rst. The base has used the same trees since commit eec36dc. They end its tree stage at -1.03 ns against -1.12 ns with the trunk alone (runs grt-50 and grt-48). Without the clock gate copies its global routing ended without overflow (grt-50), and with them, as the flow now builds it, with 2 units in channel S at x 785 to 792 um, where grt-48 had its 2 units too, so the repair at global routing was skipped (run grt-59). Its sign-off layout (eco-50) was routed with the trunk alone.
 
 After the tree is built, every clock net with more than eight loads (the tree builder hangs all clusters of a small tree on its root, 32 under ``ring_clk`` in run grt-37) gets a level of ``sg13g2_buf_16``, each taking a slice of at most eight loads along the longer side of their box, and the tree builder's dummy loads move to the centre of their nets' sinks. A register that hangs on an inner net of the tree gets a ``sg13g2_buf_4`` of its own beside it, which makes its net a leaf. Then every leaf net whose registers are early gets buffers in front of its driver's input, so that the tree's ``sg13g2_buf_16`` still drives the registers, a round at a time, until its mean arrival is within 0.12 ns of the upper quartile of all register arrivals. The late tail is left alone, so it has to be kept short by the tree itself. In run grt-37, with the trunk and the gate drivers, the register arrivals spread from 3.43 to 3.94 ns after 1,156 balance buffers. There the balance buffers (``sg13g2_buf_2``) stood in front of the registers and drove whole leaves, up to 0.11 pF, which gave 2,339 register clock pins a slew over 150 ps at the slow corner (placement parasitics) and 446 at the typical corner in sign-off. With the delays in front of the leaf drivers the worst register clock slew on the same placement is 89 ps at slow, 75 ps at typical and 68 ps at fast, and no clock cell drives more than eight loads (placement parasitics; 108 ps at typical with global routing parasitics).
 

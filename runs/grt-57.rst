@@ -112,3 +112,8 @@ What this leaves
 ----------------
 
 The placement that meets the bar of about 5 % of the period (-0.34 ns, with 0.08 ns to spare) does not route, and the flow keeps grt-50's placement, -1.06 ns at detailed placement and -1.03 ns after the tree. A placement that keeps the compares beside their copies needs room for about 256 more tracks along channel T and a way for the rule stage's copies to be fed without crossing the rows over the macros, for instance the levels' macros in an order in which the chain runs one way along the channel. That was not tried. grt-54, grt-55, grt-56 and grt-58 were run by hand with the settings on the command line and a copy of the placement script, and grt-57 repeats grt-56 from the committed files of 6c28e27 and eec36dc.
+
+The base at this commit
+-----------------------
+
+grt-59 is ``make grt`` at commit 9facb92, in grt-57's work folder, with the key copies left to the placer again and the base's new default of column trees with clock gate copies (commit eec36dc). Its placement is grt-50's again. The tree stage ended at -1.03 ns, TNS -96.62 ns, hold +0.03 ns (the flow's report), against grt-50's -1.006 ns and TNS -109.2 ns. Global routing left 2 units of overflow in channel S at x 785 to 792 um, where grt-48 had its 2 units, so the repair was skipped and setup read -3.45 ns and hold -0.19 ns there. grt-50, without the gate copies, had routed without overflow.

@@ -87,3 +87,4 @@ grt-55,7e03fd2 flow with the key copies firm on a lattice in their channels duri
 grt-56,7e03fd2 flow with the lattice and timing weights up to 8 (base; by hand),tree,-0.26 at detailed placement (flow; ideal clocks); -0.50 after the tree (flow); -0.529 own STA,-1.78 at detailed placement; -11.04 after the tree,+0.03 after the tree (flow),not routed,not routed,not measured,not counted,worst after the tree from level 5's field select to level 6's next index
 grt-57,6c28e27 and eec36dc (base; make grt with grt-50's synthesis and floorplan; not kept),global routing,-0.26 at detailed placement; -0.50 after the tree (flow); -13.42 at global routing (not repaired),-11.04 after the tree; -6795.88 at global routing,-22.00 at global routing,22285 (over the macro rows between y 600 and 1100 um),not routed,not measured,not counted,same placement as grt-56; HPWL 3.80 -> 5.14 M um and global routing wire length 5.88 -> 9.82 M um against grt-50; taken out again in 32ad485
 grt-58,7e03fd2 flow with the five level copies on the lattice and the rule copies free; timing weights up to 8 (base; by hand; not kept),detailed placement (stopped),-5.18 at detailed placement (flow; ideal clocks),-871.03 at detailed placement,not measured,not routed,not routed,not measured,not counted,rule copies placed in the east channel; worst from rule bank 2's word select to the first-match register
+grt-59,9facb92 (base; make grt; column trees and clock gate copies by default),global routing,-1.03 after the tree (flow); -3.45 at global routing (not repaired),-96.62 after the tree; -515.69 at global routing,+0.03 after the tree; -0.19 at global routing,2 (channel S at x 785-792 um),not routed,not measured,not counted,the base at this commit; grt-50's placement
