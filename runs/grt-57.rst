@@ -1,7 +1,7 @@
-grt-57: the base's key copies beside their compares (with grt-53 to grt-56 and grt-58)
-======================================================================================
+grt-57: the base's key copies beside their compares (with grt-53 to grt-56 and grt-58 to grt-60)
+================================================================================================
 
-The six runs place the frozen RTL (9d9d185) on grt-50's synthesis and floorplan. grt-53 to grt-56 and grt-58 are the flow's own steps from global placement to detailed placement, run by hand with one setting changed each (3 threads); grt-56 also built the clock tree (4 threads). grt-57 is ``make grt`` at commit eec36dc, whose flow holds grt-56's settings (commit 6c28e27), in a work folder that kept grt-50's synthesis and floorplan (4 threads). The question was why every level's key copy is placed in the east channel (run grt-50) and how to hold it beside its compare without crowding channel T.
+The runs place the frozen RTL (9d9d185), all but grt-60 on grt-50's synthesis and floorplan. grt-53 to grt-56 and grt-58 are the flow's own steps from global placement to detailed placement, run by hand with one setting changed each (3 threads); grt-56 also built the clock tree (4 threads). grt-57 is ``make grt`` at commit eec36dc, whose flow holds grt-56's settings (commit 6c28e27), in a work folder that kept grt-50's synthesis and floorplan (4 threads). The question was why every level's key copy is placed in the east channel (run grt-50) and how to hold it beside its compare without crowding channel T.
 
 .. image:: grt-57.png
 
@@ -108,12 +108,17 @@ The global routing probe (flow/global_route_probe.tcl, five rounds without layer
 
 grt-54's placement (higher weights alone) was taken into the tree stage as well, whose repair stood at -1.035 ns when it was stopped, no better than grt-50 (-1.006 ns), so the weights alone were not kept either. grt-58 held only the five level copies on the lattice and left the rule stage's copies free, to take the crossings to channel R off the rows. The placer then put both rule copies in the east channel (median x 1,980 and 1,955 um), far from the matchers in channel R, and detailed placement read -5.18 ns (TNS -871.03 ns), worst from rule bank 2's word select to the first-match register. It was stopped there.
 
-What this leaves
-----------------
+The tree levels in a snake order
+--------------------------------
 
-The placement that meets the bar of about 5 % of the period (-0.34 ns, with 0.08 ns to spare) does not route, and the flow keeps grt-50's placement, -1.06 ns at detailed placement and -1.03 ns after the tree. A placement that keeps the compares beside their copies needs room for about 256 more tracks along channel T and a way for the rule stage's copies to be fed without crossing the rows over the macros, for instance the levels' macros in an order in which the chain runs one way along the channel. That was not tried. grt-54, grt-55, grt-56 and grt-58 were run by hand with the settings on the command line and a copy of the placement script, and grt-57 repeats grt-56 from the committed files of 6c28e27 and eec36dc.
+grt-60 tried the order that the last section proposes, with grt-56's lattice and weights: the top row from west to east level 6, level 4, level 3, the row below it the leaf table, level 5, level 2, so that the key runs one way along channel T from the east channel to level 6 and each level's next index still crosses the channel or steps to a neighbour. The floorplan stage put the macros as intended. The placer's own estimate of routing overflow at its last routability round was 3,462 units against 4,205 for grt-56 and 1,557 for grt-53, and global placement then did not converge: its overflow stayed between 0.40 and 0.50 for more than 16,000 iterations after the second timing-driven round, and the run was stopped there. The floorplan change was made in a scratch copy of the flow and is not committed.
 
 The base at this commit
 -----------------------
 
 grt-59 is ``make grt`` at commit 9facb92, in grt-57's work folder, with the key copies left to the placer again and the base's new default of column trees with clock gate copies (commit eec36dc). Its placement is grt-50's again. The tree stage ended at -1.03 ns, TNS -96.62 ns, hold +0.03 ns (the flow's report), against grt-50's -1.006 ns and TNS -109.2 ns. Global routing left 2 units of overflow in channel S at x 785 to 792 um, where grt-48 had its 2 units, so the repair was skipped and setup read -3.45 ns and hold -0.19 ns there. grt-50, without the gate copies, had routed without overflow.
+
+What this leaves
+----------------
+
+The placement that meets the bar of about 5 % of the period (-0.34 ns, with 0.08 ns to spare) does not route, and the flow keeps grt-50's placement, -1.06 ns at detailed placement and -1.03 ns after the tree. A placement that keeps the compares beside their copies needs room for about 256 more tracks along channel T and a way for the rule stage's copies to be fed without crossing the rows over the macros, for instance the levels' macros in an order in which the chain runs one way along the channel. That order was tried once and global placement did not converge (grt-60). grt-54, grt-55, grt-56, grt-58 and grt-60 were run by hand with the settings on the command line and a copy of the placement script, and grt-57 repeats grt-56 from the committed files of 6c28e27 and eec36dc.

@@ -88,3 +88,4 @@ grt-56,7e03fd2 flow with the lattice and timing weights up to 8 (base; by hand),
 grt-57,6c28e27 and eec36dc (base; make grt with grt-50's synthesis and floorplan; not kept),global routing,-0.26 at detailed placement; -0.50 after the tree (flow); -13.42 at global routing (not repaired),-11.04 after the tree; -6795.88 at global routing,-22.00 at global routing,22285 (over the macro rows between y 600 and 1100 um),not routed,not measured,not counted,same placement as grt-56; HPWL 3.80 -> 5.14 M um and global routing wire length 5.88 -> 9.82 M um against grt-50; taken out again in 32ad485
 grt-58,7e03fd2 flow with the five level copies on the lattice and the rule copies free; timing weights up to 8 (base; by hand; not kept),detailed placement (stopped),-5.18 at detailed placement (flow; ideal clocks),-871.03 at detailed placement,not measured,not routed,not routed,not measured,not counted,rule copies placed in the east channel; worst from rule bank 2's word select to the first-match register
 grt-59,9facb92 (base; make grt; column trees and clock gate copies by default),global routing,-1.03 after the tree (flow); -3.45 at global routing (not repaired),-96.62 after the tree; -515.69 at global routing,+0.03 after the tree; -0.19 at global routing,2 (channel S at x 785-792 um),not routed,not measured,not counted,the base at this commit; grt-50's placement
+grt-60,da8cc1e with the tree macros in a snake order (top row level 6 / 4 / 3; below it leaf / level 5 / level 2; scratch copy) plus grt-56's lattice and weights (base; by hand; not kept),global placement (stopped),not timed,not timed,not measured,placer's estimate 3462 (grt-56 4205; grt-53 1557),not routed,not measured,not counted,global placement did not converge (overflow 0.40-0.50 for over 16000 iterations)
