@@ -89,3 +89,5 @@ grt-57,6c28e27 and eec36dc (base; make grt with grt-50's synthesis and floorplan
 grt-58,7e03fd2 flow with the five level copies on the lattice and the rule copies free; timing weights up to 8 (base; by hand; not kept),detailed placement (stopped),-5.18 at detailed placement (flow; ideal clocks),-871.03 at detailed placement,not measured,not routed,not routed,not measured,not counted,rule copies placed in the east channel; worst from rule bank 2's word select to the first-match register
 grt-59,9facb92 (base; make grt; column trees and clock gate copies by default),global routing,-1.03 after the tree (flow); -3.45 at global routing (not repaired),-96.62 after the tree; -515.69 at global routing,+0.03 after the tree; -0.19 at global routing,2 (channel S at x 785-792 um),not routed,not measured,not counted,the base at this commit; grt-50's placement
 grt-60,da8cc1e with the tree macros in a snake order (top row level 6 / 4 / 3; below it leaf / level 5 / level 2; scratch copy) plus grt-56's lattice and weights (base; by hand; not kept),global placement (stopped),not timed,not timed,not measured,placer's estimate 3462 (grt-56 4205; grt-53 1557),not routed,not measured,not counted,global placement did not converge (overflow 0.40-0.50 for over 16000 iterations)
+grt-final-11,7e03fd2 (final revision; make final-layout; global routing again in grt-final-10's work folder; 8 threads),global routing with repair and a new routing,-2.45 at global routing (after the repair),-1041.17 at global routing,-0.17 at global routing,10,not routed,not measured,not counted,equal to grt-final-9 from the committed files
+route-final-5,7e03fd2 (final revision; make final-layout FINAL_STAGE=final on grt-final-11; detailed routing 10 threads),detailed routing (stopped at landing in the 17th iteration),-2.45 at global routing,-1041.17 at global routing,-0.17 at global routing,10,120 after the 16th iteration,not measured,not counted,the 14th and later iterations ran on one thread; hot spots where channel R meets the west street (meter nets) and in the east channel
