@@ -79,9 +79,13 @@ grt: cts
 	$(call run_stage,grt,cts,$(ROUTE_INPUTS),$(RESULTS)/5_1_grt.odb,\
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,GLOBAL_ROUTE_REPAIR_OVERFLOW=$(GLOBAL_ROUTE_REPAIR_OVERFLOW))
 
+# Detailed routing stops after this many iterations when set (the router's own default is 64)
+# and writes its database with what violations are left, so that the later stages can run.
+DETAILED_ROUTE_END_ITERATION ?=
 route: grt
 	$(call run_stage,route,grt,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(ORFS) $(if $(DETAILED_ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)) \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(if $(DETAILED_ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)))
 
 final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
@@ -134,7 +138,8 @@ FINAL_STAGE ?= final
 final-layout: final-src
 	$(MAKE) $(FINAL_STAGE) WORK=$(FINAL_WORK) VERILOG_FILES="$$(ls $(FINAL_DIR)/src/rtl/*.sv | sort | tr '\n' ' ')" \
 	  MACRO_ROW_SPACING=$(FINAL_MACRO_ROW_SPACING) CLOCK_COLUMN_TREES=$(FINAL_CLOCK_COLUMN_TREES) \
-	  GLOBAL_ROUTE_REPAIR_OVERFLOW=$(FINAL_GLOBAL_ROUTE_REPAIR_OVERFLOW)
+	  GLOBAL_ROUTE_REPAIR_OVERFLOW=$(FINAL_GLOBAL_ROUTE_REPAIR_OVERFLOW) \
+	  DETAILED_ROUTE_END_ITERATION=$(FINAL_DETAILED_ROUTE_END_ITERATION)
 
 utilization: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=3_9_utilization
