@@ -54,6 +54,41 @@ if {$incremental} {
       [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
       [lmap bterm [$net getBTerms] {$bterm getName}]]]
   }
+
+  # Nets that detailed routing left with a violation are routed again too. In route-final-5 the
+  # router spent its last three iterations on one window of shorts among the meters' nets, and
+  # removed 14 of 134 violations in 104 minutes.
+  array set drc_nets {}
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {![file exists $drc_report]} {
+    error "eco: no detailed routing report $drc_report"
+  }
+  set stream [open $drc_report]
+  set violations 0
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^violation type: } $line]} {
+      incr violations
+    } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set drc_nets($name) 1
+        }
+      }
+    } elseif {![regexp {^\s+(bbox|comment) } $line] && [string trim $line] ne ""} {
+      error "eco: unparsed line in $drc_report: $line"
+    }
+  }
+  close $stream
+  foreach name [array names drc_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of $drc_report is not in the database"
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      unset drc_nets($name)
+    }
+  }
+  puts "eco: $violations routing violations on [array size drc_nets] signal nets"
 }
 if {$::env(ECO_ROUTE) eq "guides"} {
   global_route -start_incremental
@@ -128,7 +163,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# a net keeps its wire only when its pins and the cells on them are as before
+# a net keeps its wire only when its pins and the cells on them are as before, and it has no
+# routing violation
 if {$incremental} {
   set cleared 0
   foreach net [$block getNets] {
@@ -143,7 +179,8 @@ if {$incremental} {
     set pins [lsort [concat \
       [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
       [lmap bterm [$net getBTerms] {$bterm getName}]]]
-    set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne $pins}]
+    set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne $pins
+      || [info exists drc_nets($name)]}]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set inst_name [$inst getName]
