@@ -102,10 +102,11 @@ ECO_WORK ?= $(WORK)_eco
 ECO_ROUTE ?= global
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chabazite/base
 ECO_PARASITICS = $(WORK)/signoff_parasitics
+ECO_SIGNOFF ?= signoff/chabazite.toml
 eco: final
 	if [ ! -f $(ECO_PARASITICS)/stamp ] || ! cmp -s $(STAMPS)/final.sha $(ECO_PARASITICS)/stamp; then \
 	  rm -rf $(ECO_PARASITICS); \
-	  signoff run signoff/chabazite.toml --only parasitics --out $(ECO_PARASITICS) -D layout=$(WORK); \
+	  signoff run $(ECO_SIGNOFF) --only parasitics --out $(ECO_PARASITICS) -D layout=$(WORK); \
 	  cp $(STAMPS)/final.sha $(ECO_PARASITICS)/stamp; \
 	fi
 	$(call run_stage,eco,final,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,\
@@ -139,7 +140,7 @@ final-layout: final-src
 	$(MAKE) $(FINAL_STAGE) WORK=$(FINAL_WORK) VERILOG_FILES="$$(ls $(FINAL_DIR)/src/rtl/*.sv | sort | tr '\n' ' ')" \
 	  MACRO_ROW_SPACING=$(FINAL_MACRO_ROW_SPACING) CLOCK_COLUMN_TREES=$(FINAL_CLOCK_COLUMN_TREES) \
 	  GLOBAL_ROUTE_REPAIR_OVERFLOW=$(FINAL_GLOBAL_ROUTE_REPAIR_OVERFLOW) \
-	  DETAILED_ROUTE_END_ITERATION=$(FINAL_DETAILED_ROUTE_END_ITERATION)
+	  DETAILED_ROUTE_END_ITERATION=$(FINAL_DETAILED_ROUTE_END_ITERATION) ECO_SIGNOFF=signoff/chabazite_final.toml
 
 utilization: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=3_9_utilization
