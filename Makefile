@@ -25,6 +25,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/make_tracks.tcl flow/f
 PLACE_INPUTS = flow/config.mk flow/place.mk flow/layer_rc.tcl flow/post_global_place.tcl flow/tie_regroup.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/check_place.tcl flow/grid_check.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/fanout_trees.tcl flow/macro_clock_pre.tcl flow/post_cts.tcl flow/port_clock_balance.tcl
 ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_layers.tcl
+DRT_INPUTS = flow/detail_route.tcl flow/detail_route_args.tcl
+ANTENNA_INPUTS = flow/antenna_route.tcl flow/detail_route_args.tcl
 ECO_INPUTS = flow/eco.tcl flow/layer_rc.tcl flow/route.mk flow/global_route_layers.tcl
 FINAL_INPUTS = flow/route.mk
 
@@ -47,7 +49,7 @@ else \
 fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final utilization clean
+.PHONY: all synth floorplan place cts grt drt route eco final utilization clean
 
 all: place
 
@@ -79,13 +81,20 @@ grt: cts
 	$(call run_stage,grt,cts,$(ROUTE_INPUTS),$(RESULTS)/5_1_grt.odb,\
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,GLOBAL_ROUTE_REPAIR_OVERFLOW=$(GLOBAL_ROUTE_REPAIR_OVERFLOW))
 
-# Detailed routing stops after this many iterations when set (the router's own default is 64)
-# and writes its database with what violations are left, so that the later stages can run.
+# Detailed routing stops after the iteration of this number when set (the router's own default
+# is 64) and writes its database with what violations are left, so that the later stages can
+# run. Each round of antenna repair after it routes again with the same bound.
 DETAILED_ROUTE_END_ITERATION ?=
-route: grt
-	$(call run_stage,route,grt,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
-	  $(ORFS) $(if $(DETAILED_ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)) \
-	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(if $(DETAILED_ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)))
+DRT_SETTINGS = $(if $(DETAILED_ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION))
+drt: grt
+	$(call run_stage,drt,grt,$(DRT_INPUTS),$(RESULTS)/5_2_drt.odb,\
+	  $(ORFS) $(DRT_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_drt,$(DRT_SETTINGS))
+
+# antenna repair rounds, fill
+route: drt
+	$(call run_stage,route,drt,$(ANTENNA_INPUTS),$(RESULTS)/5_route.odb,\
+	  $(ORFS) $(DRT_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_route.tcl RUN_LOG_NAME_STEM=5_2_route; \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(DRT_SETTINGS))
 
 final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
