@@ -91,3 +91,6 @@ grt-59,9facb92 (base; make grt; column trees and clock gate copies by default),g
 grt-60,da8cc1e with the tree macros in a snake order (top row level 6 / 4 / 3; below it leaf / level 5 / level 2; scratch copy) plus grt-56's lattice and weights (base; by hand; not kept),global placement (stopped),not timed,not timed,not measured,placer's estimate 3462 (grt-56 4205; grt-53 1557),not routed,not measured,not counted,global placement did not converge (overflow 0.40-0.50 for over 16000 iterations)
 grt-final-11,7e03fd2 (final revision; make final-layout; global routing again in grt-final-10's work folder; 8 threads),global routing with repair and a new routing,-2.45 at global routing (after the repair),-1041.17 at global routing,-0.17 at global routing,10,not routed,not measured,not counted,equal to grt-final-9 from the committed files
 route-final-5,7e03fd2 (final revision; make final-layout FINAL_STAGE=final on grt-final-11; detailed routing 10 threads),detailed routing (stopped at landing in the 17th iteration),-2.45 at global routing,-1041.17 at global routing,-0.17 at global routing,10,120 after the 16th iteration,not measured,not counted,the 14th and later iterations ran on one thread; hot spots where channel R meets the west street (meter nets) and in the east channel
+grt-61,636b6cc (base; make grt with GLOBAL_ROUTE_REPAIR_OVERFLOW=1 on grt-59's tree; 4 threads; not kept),global routing with repair and a new routing,-3.45 before the repair; -2.68 after the repair and a new routing (flow; fitted wire parasitics),-515.69 before; -402.77 after,-0.19 before; -0.71 after,2 before; 3 after,not routed,not measured,not counted,repair despite overflow as in the final revision; setup from the rule stage's first match (match_bank) stayed near -2.6 through the repair and hold got worse
+grt-final-12,61c7cd3 with a soft blockage of 20 % at channel R's west mouth (final revision; global placement only; scratch copy; 4 threads; not kept),global placement,not timed,not timed,not measured,probe 4782 (route-final-5's placement 3403),not routed,not measured,not counted,the placer's routability inflation rose from 11.7 % to 28.3 %; local overflow at the mouth moved into the west street and did not fall
+grt-final-13,61c7cd3 scratch session on grt-final-11's database: global routing again and repair_antennas (final revision; 4 threads; not kept),global routing and antenna repair (stopped by GRT-0232),-2.67 at global routing (before the repair),not reported,+0.01 at global routing,not counted (the incremental routing after the diodes stopped on congestion),not routed,not measured,not counted,411 net and 454 pin antenna violations on the global routes; 278 diodes; incremental routing of 2693 nets ended in GRT-0232 after about 25 minutes

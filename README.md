@@ -8,7 +8,7 @@ The picture is the final database of run route-45 (its view is offset from the d
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. grt-final-11 and route-final-5 are `make final-layout` at 7e03fd2 through global routing and into detailed routing (the later commits leave the final revision's stamps as they are). grt-53 to grt-58 and grt-60 place the base with its key copies beside their compares (grt-57 is `make grt` at commits 6c28e27 and eec36dc), and grt-59 is `make grt` of the base at 9facb92. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. grt-final-11 and route-final-5 are `make final-layout` at 7e03fd2 through global routing and into detailed routing (the later commits leave the final revision's stamps as they are). route-final-6 is `make final-layout` at e3a616b with detailed routing stopped after its iteration 14, grt-final-12 a trial of a soft blockage at channel R's west mouth through global placement, grt-final-13 a trial of antenna repair on the final revision's global routes, and grt-61 `make grt` of the base at 636b6cc with the repair despite overflow. grt-53 to grt-58 and grt-60 place the base with its key copies beside their compares (grt-57 is `make grt` at commits 6c28e27 and eec36dc), and grt-59 is `make grt` of the base at 9facb92. The run records are in runs/, with the table of all runs in runs/runs.csv and the last whole sign-off's figures in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,7 +49,7 @@ Closed:
 
 Open:
 - Setup at the slow corner after routing: -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns. Three different attempts have missed it: the rule merge one cycle later (grt-46, withdrawn), repair rounds that keep the routed wires (eco-53, eco-54), and hierarchical synthesis with the rule stage fenced into its channel (grt-49). It stays listed with eco-50's figure and cause, and the hand-off views are written from eco-50's layout. With the final revision's clock tree on the base (grt-50, -1.03 ns after the tree) the launch and capture clocks of the worst paths differ by less than 0.01 ns, so the clock is not the cause. The placer keeps every level's 256-bit key copy in the east channel where the key enters, not beside the level's compare in channel T, and the path from level 4's node word to level 5's next index runs about 3.2 mm of wire in one cycle. Holding the key copies firm in their channels during placement (grt-51) filled channel T and pushed the compare logic into the west street (-6.55 ns at placement), OpenROAD's region fences beside each macro stopped the placer (GPL-0301), and core-wide regions for channels T and R gave -7.27 ns at placement (grt-52). Spreading each copy on a sparse lattice over its half of channel T beside its macro (the rule stage's copies in channel R), firm during global placement, with the placer's timing weight limit raised from 1.9 to 8, met the bar at placement (-0.26 ns at detailed placement, -0.50 ns after the tree, grt-56 and grt-57 from commit 6c28e27). But the chains between the copies then ran along channel T and across the rows, the placement's wire length grew from 3.80 to 5.14 m and global routing ended with 22,285 units of overflow, so the change was taken out again (commit 32ad485). Either change alone did not help (grt-54, grt-55). A macro order in which the chain runs one way along channel T, tried once with the same lattice and weights, kept global placement from converging (grt-60).
-- Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits the capacitances to sign-off's extraction (flow/layer_rc.tcl), and 2e5e03f the resistances too. Read on eco-45's global routing, the fitted set gives -2.31 ns against sign-off's -2.175 ns, but TNS -439.4 ns against -183.1 ns, for a reason not found yet. With the first fit the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too. It lies under a TopMetal1 strap of the core grid, whose via stacks down to each Metal1 rail take horizontal tracks there, and a repair with overflow left stopped (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow.
+- Wire parasitics: the platform's figures read the rule stage's paths about 1 ns better at global routing than sign-off's extraction of the same wires (eco-45), with 30 % less wire capacitance in all and 50 % less on nets over 32 fF. Commit 2270327 fits the capacitances to sign-off's extraction (flow/layer_rc.tcl), and 2e5e03f the resistances too. Read on eco-45's global routing, the fitted set gives -2.31 ns against sign-off's -2.175 ns, but TNS -439.4 ns against -183.1 ns, for a reason not found yet. With the first fit the tree stage ends at -1.12 ns (grt-48), where route-45's tree reads -1.80 ns, but global routing left 2 units of overflow at x 785 to 792 um in channel S and skipped its repair. That column overflowed in grt-46 and eco-51 too. It lies under a TopMetal1 strap of the core grid, whose via stacks down to each Metal1 rail take horizontal tracks there, and a repair with overflow left stopped (GRT-0232). The flow at the current commit therefore has no routed result yet; eco-50 is the routed layout of the earlier flow. The final revision's repair with overflow left, tried on the base at 636b6cc (grt-61), took setup at global routing from -3.45 to -2.68 ns but hold from -0.19 to -0.71 ns, with 3 units of overflow left, so the base keeps its default.
 - The ECO stage. By default it routes every net again after its repair: in eco-50 setup improved on the worst path but TNS did not, and a second round (eco-51) met overflow in the same channel S column. Detailed routing on the old guides (eco-49) ended 2 ns worse with an antenna miss. With ECO_ROUTE=incremental (commit 5ba4b25) the unchanged nets keep their wires and a round routes in 15 to 17 minutes. Two rounds from eco-50 (eco-53, eco-54) took the slew misses from 280 to 145 and capacitance from 35 to 1, met hold at every corner and the register clock slew, and halved the failing endpoints, but the worst slack went from -2.02 to -2.54 and -2.72 ns with TNS near -260 ns, and port skew in shift mode reached 0.62 ns against 0.6. Each round's repair read about 0.8 ns better than sign-off after routing, because its new nets carry a placement estimate. The worst path crosses four wires of 370 to 450 fF between the rule stage's word select, key word mux, compare and first-match merge, which sizing and buffering cannot shorten; the rule stage's cells have to stand together (placement regions) or the path needs another register before an ECO can close it. Hierarchical synthesis keeps every unit's name at 2.7 % less cell area (synth-hier-1). With it the rule stage was fenced into channel R for global placement (grt-49): the tree stage then ended at -1.51 ns (TNS -715.5 ns) against -1.12 ns flat, because every net between the fenced stage and channels T and S crosses a row of macros, global routing left 850 units of overflow over the rule banks, and the first-match path ran the 2,144 um channel three times. Hierarchical synthesis also optimizes no path across a module's edge, and the tree levels' paths got worse with it. The flow is flat again. The first form of the incremental round (eco-52) let the incremental global routing take the wires of 1,640 unchanged nets and read -4.62 ns. A whole sign-off of eco-54 passed 26 groups, DRC and LVS among them, with slack, clocks and electrical open.
 - A change that merged the rule stage's hits one cycle later (commit 4b2fb63) took the after-tree figure to -0.41 ns (run grt-46), but it put the last merge into the hop cycle to channel S. Its review found that hop at risk (Chabazite-CLS design review, R24), global routing of that run left overflow and skipped its repair, and the hop then missed the stream-state enables by 3.36 ns. The change was withdrawn (b50d670). Moving functional loads off hold buffers that also feed scan inputs took 6.4 ns of TNS off after the tree but came out worse at global routing (run grt-47), and was not kept.
 - Hold: -0.026 ns on 3 endpoints at the fast corner, from the channel T relay's registers to the next relay's (eco-50). The slow corner and the scan_in ports are met.
@@ -57,7 +57,7 @@ Open:
 - The reset bypass's driver, a sg13g2_nand2_1 on 0.49 pF, is the worst slew in every routed run (4.6 ns). repair_design never saw it while the SDC held test_mode constant; the ECO stage of commit 1ea862b repairs with test_mode free and buffered it in eco-51, which was not routed.
 - The eco-50 layout that sign-off reads was made by `make eco` at commit 62aad71 from route-45's layout. At the current commit `make signoff` places again with the fitted wire parasitics and its ECO stage repairs with test_mode free, so it does not rebuild eco-50, and its own result is not yet known.
 - Sign-off's port skew at the slow corner rose from 0.268 ns (eco-45) to 0.426 ns (eco-50) against its bar of 0.5 ns (mean arrival 4.212 to 4.377 ns). Both runs routed the clock nets again after the repair, and the cause of the change was not analysed.
-- The final revision is not routed. Its meters came out far larger than planned: hierarchical synthesis gives the meter bank 8,278 cells and 121,388 um² (grt-final-4), against the estimate of about 2,500 cells, and the final revision places at 48.9 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows. On the base's floorplan global routing overflowed beside the rule banks (1,139 units, grt-final-3). With its macros 60 um apart in their rows (commit 612a36b, the outline and pins unchanged) the tree stage ends at -0.97 ns (TNS -102.6 ns) and global routing at 24 units of overflow in channel T (route-final-3); with 90 um at -1.60 ns and 37 units (grt-final-5). Global routing with overflow skips its repair, and there the clock tree's inner nets, which cross two to four macro rows, put the rule banks' registers at 9.43 ns of clock arrival, so setup stood at -10.33 ns and hold at -4.23 ns. Repairing anyway (commit 2f59293, reverted) took setup to -7.62 ns but its hold repair did not converge. route-final-3's detailed routing (14 threads) went from 79,784 violations after its first iteration to 1,212 after its tenth, and was stopped at landing. The tree's branch buffers had been moved across the rows: the tree builder took the channels' density blockages for hard ones and moved every branch buffer inside the boxes they formed with the macros to their edges, the strips' trees reached over the rows to some 660 registers west and east of them, and the leaf step pulled the trunk off the east channel. Commit 18c4abc gives the final revision (CLOCK_COLUMN_TREES) column trees, takes the blockages out while the tree is built, moves only leaf buffers and copies clock gates whose registers lie in several strips or columns. On route-final-3's placement the latest launch clock among the worst paths at global routing fell from 9.43 to 4.08 ns, and setup and hold before any repair from -10.33 and -4.23 to -4.19 and -1.57 ns (grt-final-8). Global routing still leaves 15 units of overflow under the TopMetal1 strap at x 1,387.5 um in channel T. Commit 2866a01 has the final revision repair anyway and route again from the start (GLOBAL_ROUTE_REPAIR_OVERFLOW), which on the same database ended at -2.45 ns of setup, -0.17 ns of hold and 10 units of overflow (grt-final-9). The worst paths left are the rule stage's first match and the core reset into the meters' charge registers. A clean `make final-layout FINAL_STAGE=grt` at 2866a01 gave exactly grt-final-8's figures through global routing (grt-final-10, stopped in its repair at landing). Detailed routing of grt-final-9's database went from 76,982 violations after its first iteration to 3,821 after its fifth and was stopped at landing (route-final-4), so the final revision is still not routed to the end. route-final-5, the same database routed again from a clean global routing at 10 threads, repeated route-final-4's counts and reached 120 violations after its sixteenth iteration, most of them shorts on Metal2 where channel R meets the west street among the meters' nets, and was stopped at landing, since its last iterations ran on one thread and removed one to eight violations each. The first meter patch's run (route-final-2, commit 50e3b4f) had converged once and then looped on antenna repair.
+- The final revision is not routed. Its meters came out far larger than planned: hierarchical synthesis gives the meter bank 8,278 cells and 121,388 um² (grt-final-4), against the estimate of about 2,500 cells, and the final revision places at 48.9 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows. On the base's floorplan global routing overflowed beside the rule banks (1,139 units, grt-final-3). With its macros 60 um apart in their rows (commit 612a36b, the outline and pins unchanged) the tree stage ends at -0.97 ns (TNS -102.6 ns) and global routing at 24 units of overflow in channel T (route-final-3); with 90 um at -1.60 ns and 37 units (grt-final-5). Global routing with overflow skips its repair, and there the clock tree's inner nets, which cross two to four macro rows, put the rule banks' registers at 9.43 ns of clock arrival, so setup stood at -10.33 ns and hold at -4.23 ns. Repairing anyway (commit 2f59293, reverted) took setup to -7.62 ns but its hold repair did not converge. route-final-3's detailed routing (14 threads) went from 79,784 violations after its first iteration to 1,212 after its tenth, and was stopped at landing. The tree's branch buffers had been moved across the rows: the tree builder took the channels' density blockages for hard ones and moved every branch buffer inside the boxes they formed with the macros to their edges, the strips' trees reached over the rows to some 660 registers west and east of them, and the leaf step pulled the trunk off the east channel. Commit 18c4abc gives the final revision (CLOCK_COLUMN_TREES) column trees, takes the blockages out while the tree is built, moves only leaf buffers and copies clock gates whose registers lie in several strips or columns. On route-final-3's placement the latest launch clock among the worst paths at global routing fell from 9.43 to 4.08 ns, and setup and hold before any repair from -10.33 and -4.23 to -4.19 and -1.57 ns (grt-final-8). Global routing still leaves 15 units of overflow under the TopMetal1 strap at x 1,387.5 um in channel T. Commit 2866a01 has the final revision repair anyway and route again from the start (GLOBAL_ROUTE_REPAIR_OVERFLOW), which on the same database ended at -2.45 ns of setup, -0.17 ns of hold and 10 units of overflow (grt-final-9). The worst paths left are the rule stage's first match and the core reset into the meters' charge registers. A clean `make final-layout FINAL_STAGE=grt` at 2866a01 gave exactly grt-final-8's figures through global routing (grt-final-10, stopped in its repair at landing). Detailed routing of grt-final-9's database went from 76,982 violations after its first iteration to 3,821 after its fifth and was stopped at landing (route-final-4), so the final revision is still not routed to the end. route-final-5, the same database routed again from a clean global routing at 10 threads, repeated route-final-4's counts and reached 120 violations after its sixteenth iteration, most of them shorts on Metal2 where channel R meets the west street among the meters' nets, and was stopped at landing, since its last iterations ran on one thread and removed one to eight violations each. route-final-6 (commit e3a616b) stops detailed routing after its iteration 14 so that a database is written: the first detailed routing repeated route-final-5's counts to 129 violations in 3.2 hours, then the antenna check found 398 violations, the repair inserted 649 diodes, and the detailed routing that follows each antenna round started again from 27,368 violations. ROUTE_FINAL_6_END Antenna repair on the global routes instead stopped in the incremental global routing with GRT-0232 (grt-final-13), and a soft blockage at channel R's west mouth raised the placement's overflow estimate (grt-final-12). Commit c5b3e9d therefore writes a database after the first detailed routing (`make drt`) and runs the antenna rounds from it (`make route`), so that the next run can stop between them without losing the routing. The first meter patch's run (route-final-2, commit 50e3b4f) had converged once and then looped on antenna repair.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
 
@@ -74,8 +74,8 @@ Tools needed beyond the checkout: the sign-off command `signoff` (the project's 
 | `make grt-probe` | global routing of the tree's database (PROBE_ODB) with no layer adjustment, five iterations, printing the router's total overflow |
 | `make check-place`, `make check-place-bad` | floorplan and scan targets on a placed database, and the check refusing a configuration that routes above Metal5 |
 | `make check-clock`, `make check-clock-bad` | SRAM clock offset and port register arrivals after the tree, and the check failing against a planned offset of 2 ns |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage; a stage runs again only when the content of its inputs changes |
-| `make eco` | sign-off's parasitics of the routed database (`signoff run --only parasitics`), slew, capacitance, setup and hold repair on them, and detailed routing in ECO_WORK (build/flow_eco): of every net after a new global routing (ECO_ROUTE=global, the default), of every net on the old guides of unchanged nets (ECO_ROUTE=guides), or of the new and changed nets alone, the others keeping their wires (ECO_ROUTE=incremental) |
+| `make place`, `make cts`, `make grt`, `make drt`, `make route`, `make final` | the flow stage by stage (`make drt` is the first detailed routing, `make route` the antenna rounds after it and the fill); a stage runs again only when the content of its inputs changes |
+| `make eco` | sign-off's parasitics of the routed database (`signoff run --only parasitics`), slew, capacitance, setup and hold repair on them, and detailed routing in ECO_WORK (build/flow_eco): of every net after a new global routing (ECO_ROUTE=global, the default), of every net on the old guides of unchanged nets (ECO_ROUTE=guides), or of the new and changed nets and the nets that detailed routing left with a violation, the others keeping their wires (ECO_ROUTE=incremental) |
 | `make final-src` | the final revision's sources: the base's RTL and testbench with the patches in eco/, in build/final/src |
 | `make final-layout` | the final revision's flow from those sources in build/final_flow, to the stage that FINAL_STAGE names (final by default) |
 | `make power-sources` | the power feed points in signoff/chabazite.toml, from the block's grid |
