@@ -8,10 +8,10 @@ FINAL_MACRO_ROW_SPACING ?= 60
 FINAL_CLOCK_COLUMN_TREES ?= 1
 # global routing with some overflow left still repairs and routes again (flow/global_route.tcl)
 FINAL_GLOBAL_ROUTE_REPAIR_OVERFLOW ?= 1
-# Detailed routing stops after its iteration 14, the fifteenth. In run route-final-5 that
-# iteration and the next two ran on one thread for 104 minutes and took the violations only
-# from 134 to 120; the violations left are listed in the run's record and stay open.
-FINAL_DETAILED_ROUTE_END_ITERATION ?= 14
+# Detailed routing stops after its iteration 13, the fourteenth. In runs route-final-5 and
+# route-final-6 iteration 14 ran on one thread for 48 to 50 minutes and took the violations
+# from 134 only to 129; the violations left are listed in the run's record and stay open.
+FINAL_DETAILED_ROUTE_END_ITERATION ?= 13
 FINAL_SRC_INPUTS = $(sort $(wildcard rtl/* tb/* doc/*)) design.json eco/final.mk $(FINAL_RTL_PATCH) $(FINAL_TB_PATCH)
 
 # The copy is made again when the hash of its inputs differs from its stamp, as for the flow's
