@@ -35,9 +35,27 @@ The router's antenna check then found 398 violations, and the repair inserted 64
     [INFO GRT-0015] Inserted 649 diodes.
     [INFO DRT-0199]   Number of violations = 27368.
 
-Its later counts were 5,376, 4,471, 1,765, 1,231, 1,032, 949 and 809 after iterations 1 to 7, at 2 to 9 minutes each. RESULT_OF_SECOND_ROUTING
+Its later counts:
 
-The stock step writes no database between the first detailed routing and the antenna rounds, so three hours of routing were lost with the stop. Commit c5b3e9d splits the stage: ``make drt`` runs the first detailed routing alone (flow/detail_route.tcl) and writes 5_2_drt.odb, and ``make route`` runs the antenna rounds from it (flow/antenna_route.tcl) and the fill. The antenna script was run once on route-45's routed database, which has no antenna violation: detailed routing on the loaded wires ended its first iteration with 0 violations and the database was written. The script's diode path, where the repair inserts diodes, has not been run. DRT_TEST_RESULT
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Violations
+     - Minutes
+   * - 1 to 4
+     - 5,376, 4,471, 1,765, 1,231
+     - 2.7, 2.0, 6.1, 6.3
+   * - 5 to 8
+     - 1,032, 949, 809, 687
+     - 8.7, 7.5, 6.7, 6.9
+   * - 9 to 12
+     - 596, 477, 388, 371
+     - 17.7, 10.7, 16.4, 21.3
+
+From iteration 9 on the router's CPU time about equalled its elapsed time, so it again worked mostly on one thread. The run was stopped at landing in iteration 13 of the second routing, after 5.3 hours, and again no database was written.
+
+The stock step writes no database between the first detailed routing and the antenna rounds, so three hours of routing were lost with the stop. Commit c5b3e9d splits the stage: ``make drt`` runs the first detailed routing alone (flow/detail_route.tcl) and writes 5_2_drt.odb, and ``make route`` runs the antenna rounds from it (flow/antenna_route.tcl) and the fill. The antenna script was run once on route-45's routed database, which has no antenna violation: detailed routing on the loaded wires ended its first iteration with 0 violations and the database was written. The script's diode path, where the repair inserts diodes, has not been run. The first script was run on route-45's global routing with DETAILED_ROUTE_END_ITERATION=0 (4 threads): it stopped after iteration 0 at 49,047 violations and wrote 5_2_drt.odb.
 
 Antenna repair on the global routes (grt-final-13)
 ---------------------------------------------------
@@ -88,4 +106,4 @@ Commit 636b6cc makes the ECO stage's incremental routing take the wires off ever
 Not done
 --------
 
-FINAL_NOT_DONE
+No database of the final revision's detailed routing was written, so its GDS, ECO stage and sign-off did not run, and signoff/pending keeps its rows. The next run starts from grt-final-11's global routing with ``make final-layout FINAL_STAGE=drt``, which commit 8b525d5 bounds at iteration 13, and its database is kept if the antenna rounds are stopped. Neither the DRC hot spot at the south-west corner of rule bank 0 nor the 398 antenna violations after detailed routing has a fix yet. The picture of the input database is route-final-5's (runs/route-final-5.png), since grt-final-11's global routing is the input of both runs.

@@ -94,3 +94,4 @@ route-final-5,7e03fd2 (final revision; make final-layout FINAL_STAGE=final on gr
 grt-61,636b6cc (base; make grt with GLOBAL_ROUTE_REPAIR_OVERFLOW=1 on grt-59's tree; 4 threads; not kept),global routing with repair and a new routing,-3.45 before the repair; -2.68 after the repair and a new routing (flow; fitted wire parasitics),-515.69 before; -402.77 after,-0.19 before; -0.71 after,2 before; 3 after,not routed,not measured,not counted,repair despite overflow as in the final revision; setup from the rule stage's first match (match_bank) stayed near -2.6 through the repair and hold got worse
 grt-final-12,61c7cd3 with a soft blockage of 20 % at channel R's west mouth (final revision; global placement only; scratch copy; 4 threads; not kept),global placement,not timed,not timed,not measured,probe 4782 (route-final-5's placement 3403),not routed,not measured,not counted,the placer's routability inflation rose from 11.7 % to 28.3 %; local overflow at the mouth moved into the west street and did not fall
 grt-final-13,61c7cd3 scratch session on grt-final-11's database: global routing again and repair_antennas (final revision; 4 threads; not kept),global routing and antenna repair (stopped by GRT-0232),-2.67 at global routing (before the repair),not reported,+0.01 at global routing,not counted (the incremental routing after the diodes stopped on congestion),not routed,not measured,not counted,411 net and 454 pin antenna violations on the global routes; 278 diodes; incremental routing of 2693 nets ended in GRT-0232 after about 25 minutes
+route-final-6,e3a616b (final revision; make final-layout FINAL_STAGE=final on grt-final-11; detailed routing bounded at iteration 14; 11 threads),detailed routing after the first antenna round (stopped at landing in its iteration 13),-2.45 at global routing,-1041.17 at global routing,-0.17 at global routing,10,129 after the first detailed routing; 371 after iteration 12 of the routing that follows the antenna repair,not measured,not counted,first detailed routing equal to route-final-5 (3.2 h); 398 antenna violations and 649 diodes; the routing that follows restarted at 27368 violations; no database written
