@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 23:43:00.069780086 +0000
-+++ b/design.json	2026-12-24 23:43:01.711164762 +0000
+--- a/design.json	2026-12-26 12:10:41.022052029 +0000
++++ b/design.json	2026-12-26 12:10:36.796764495 +0000
 @@ -72,7 +72,8 @@
        "+test=week",
        "+test=recovery",
@@ -12,9 +12,9 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
---- a/tb/chabazite_bench_pkg.sv	2026-12-24 23:42:57.269309325 +0000
-+++ b/tb/chabazite_bench_pkg.sv	2026-12-25 00:02:46.396544921 +0000
-@@ -92,8 +92,26 @@
+--- a/tb/chabazite_bench_pkg.sv	2026-12-26 12:10:41.025175165 +0000
++++ b/tb/chabazite_bench_pkg.sv	2026-12-26 12:10:36.799015819 +0000
+@@ -106,8 +106,26 @@
      bit in_sync;
      bit window_outside;
      bit gate_closed;
@@ -41,7 +41,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
    class chabazite_bench;
  
      virtual chabazite_ports ports;
-@@ -243,6 +261,29 @@
+@@ -257,6 +275,29 @@
      int recovery_seen [6];
      int window_seen [256][2];
  
@@ -71,7 +71,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
      // table and register writes in flight or recently done
      write_entry_t write_log [$];
      int write_serial;
-@@ -561,6 +602,7 @@
+@@ -580,6 +621,7 @@
            end
            if (last_verdict_edge == clock_edge - 1 && last_verdict_wrote) model.forget_stream(last_verdict_stream);
            model.reset_registers();
@@ -79,7 +79,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
          end
          pending.delete();
          gate_enabled = 1'b0;
-@@ -740,6 +782,7 @@
+@@ -760,6 +802,7 @@
        choice.in_sync = 1'b0;
        choice.window_outside = 1'b0;
        choice.gate_closed = 1'b0;
@@ -87,7 +87,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
  
        if (can_dead) begin
          choice.verdict = default_verdict(default_action);
-@@ -762,6 +805,9 @@
+@@ -782,6 +825,9 @@
            push_option(list, choice);
          end else begin
            bit [63:0] schedule;
@@ -97,7 +97,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
            bit recovers;
            stream_t candidates [$];
            moment_t moments [$];
-@@ -769,7 +815,16 @@
+@@ -789,7 +835,16 @@
            gate_option_t gates [$];
            bit [14:0] stamps [$];
            choice.matched = 1'b1;
@@ -114,7 +114,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
            if (match.action[ACTION_SCHEDULE] && !model.known(TARGET_SCHEDULE, {8'h0, match.schedule})) begin
              fail($sformatf("bench fault: schedule entry %0d was never written", match.schedule));
              return;
-@@ -810,7 +865,7 @@
+@@ -830,7 +885,7 @@
                recovery_case_t recovery;
                if (match.action[ACTION_SCHEDULE] && reported == 0) continue;
                choice.verdict = matched_verdict(item.header, match, schedule, moments[m], timeout, candidates[c],
@@ -123,7 +123,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
                choice.writes = written;
                choice.stream = match.stream;
                choice.updated = updated;
-@@ -830,7 +885,7 @@
+@@ -850,7 +905,7 @@
        if (entry.target == TARGET_REGISTERS &&
            !(entry.index == REG_CONTROL || entry.index == REG_DEFAULT_ACTION || entry.index == REG_RECOVERY_TIMEOUT))
          return 1'b0;
@@ -132,7 +132,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        return entry.first <= item.accept + latency + 1 && entry.last >= item.accept - 1;
      endfunction
  
-@@ -840,6 +895,17 @@
+@@ -860,6 +915,17 @@
        option_t accepted [$];
        int streams_touched [$];
  
@@ -150,7 +150,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        foreach (write_log[i]) if (overlaps_header(write_log[i], item)) entries.push_back(i);
        if (entries.size() > 4) begin
          fail("bench fault: more than four table writes overlap one header");
-@@ -960,6 +1026,17 @@
+@@ -980,6 +1046,17 @@
          end
        end
  
@@ -168,7 +168,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        // stream state after this header
        last_verdict_edge = clock_edge;
        last_verdict_wrote = 1'b0;
-@@ -1267,8 +1344,7 @@
+@@ -1289,8 +1366,7 @@
        longint last;
        int slot;
        int resets_before;
@@ -178,7 +178,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        stream_word = logged && model.is_stream_target(target);
        gate_effect = 1'b0;
        last_write_id = 0;
-@@ -1290,6 +1366,7 @@
+@@ -1312,6 +1388,7 @@
          last_write_id = entry.id;
          gate_effect = gate_affecting(target, index, entry.old_value, entry.new_value);
          if (gate_effect) gate_any_until = FOREVER;
@@ -186,7 +186,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        end
        ring_access(1'b1, target, index, data, expectation, may_be_lost, returned, status, unused, first, last);
        if (stream_word) begin
-@@ -1297,9 +1374,11 @@
+@@ -1319,9 +1396,11 @@
          ager_watch();
        end else if (logged) begin
          slot = find_entry(entry.id);
@@ -198,7 +198,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
            if (gate_effect) gate_after_write(target, index, entry.new_value, last);
            if (target == TARGET_REGISTERS && index == REG_RECOVERY_TIMEOUT) ager_watch();
          end else if (returned && core_reset_count != resets_before && slot >= 0) begin
-@@ -1387,7 +1466,7 @@
+@@ -1409,7 +1488,7 @@
            end
            check(found, $sformatf("GATE_STATE %010h not expected", value[39:0]));
          end
@@ -207,7 +207,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
          REG_GATE_COMMIT: check(value == 64'h0, $sformatf("write-only GATE_COMMIT read %016h, expected zero", value));
          default: begin
            // a write whose answer was lost, or that overlaps the read, may or may not be in force
-@@ -1419,8 +1498,12 @@
+@@ -1441,8 +1520,12 @@
      endfunction
  
      task read_check(input bit [7:0] target, input bit [15:0] index);
@@ -221,7 +221,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        longint first;
        longint last;
        expect_t expectation;
-@@ -1429,6 +1512,7 @@
+@@ -1451,6 +1534,7 @@
        if (status == STATUS_DONE) begin
          if (target == TARGET_REGISTERS) check_register(index, value, first, last);
          else if (model.is_stream_target(target)) check_stream_word(target, index[7:0], value[31:0]);
@@ -229,7 +229,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
          else if (model.known(target, index)) begin
            bit [63:0] mask;
            // reserved node bits in flops need not be stored
-@@ -1440,6 +1524,24 @@
+@@ -1462,6 +1546,24 @@
        watch_active = 1'b0;
      endtask
  
@@ -254,7 +254,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
      task write_read(input bit [15:0] index, input bit [63:0] data);
        write_register(index, data);
        read_check(TARGET_REGISTERS, index);
-@@ -1636,11 +1738,13 @@
+@@ -1691,11 +1793,13 @@
        if (depth != 6 && depth != 7) depth = 7;
        latency = 2 * depth + 9;
        check(latency <= 25, "latency above the required 25 cycles");
@@ -271,7 +271,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
      endtask
  
      // basic: registers, errors, ring pass-through, tree and rule semantics, verdict layout
-@@ -1874,7 +1978,7 @@
+@@ -1929,7 +2033,7 @@
        error_access(TARGET_REGISTERS, 16'hFFFF);
        error_access(8'h0E, 16'h0);
        error_access(8'h0F, 16'h0);
@@ -280,7 +280,35 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        error_access(8'hFF, 16'h0);
        if (depth == 6) error_access(8'h06, 16'h0);
        error_access(TARGET_TREE_FLOPS, 16'd3);
-@@ -3490,6 +3594,410 @@
+@@ -3031,7 +3135,7 @@
+     int restart_answer [2];
+     int restart_outcomes [5];
+ 
+-    function bit [47:0] restart_verdict(bit [255:0] header, int state);
++    function bit [47:0] restart_verdict(bit [255:0] header, longint test_edge, int state);
+       match_t match;
+       int missing;
+       string word;
+@@ -3052,7 +3156,8 @@
+       endcase
+       blank = '0;
+       return matched_verdict(header, match, model.peek(TARGET_SCHEDULE, {8'h0, match.schedule}), moment, 15'h0, blank,
+-                             1'b0, updated, written, recovery);
++                             1'b0, model.bucket_word(int'(match.meter), test_edge),
++                             model.bucket_level(int'(match.meter), test_edge), updated, written, recovery);
+     endfunction
+ 
+     function void restart_observe(pending_t item, bit [47:0] observed);
+@@ -3061,7 +3166,7 @@
+       seen.verdict = observed;
+       seen.state = GATE_OTHER;
+       for (int state = GATE_ENTRY0; state <= GATE_RESYNC; state++)
+-        if (restart_verdict(item.header, state) == observed) seen.state = state;
++        if (restart_verdict(item.header, seen.sample, state) == observed) seen.state = state;
+       restart_seen.push_back(seen);
+     endfunction
+ 
+@@ -3823,6 +3928,410 @@
        write_register(REG_RECOVERY_TIMEOUT, 64'd0);
      endtask
  
@@ -691,7 +719,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
      // end of a run
      task finish_run();
        traffic_left = 0;
-@@ -3645,6 +4153,13 @@
+@@ -3983,6 +4492,13 @@
        same_step = 1'b0;
        early_status = 2'b00;
        foreach (workload_values[k]) workload_values[k] = 16'h0;
@@ -705,7 +733,7 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
      endfunction
  
      task main();
-@@ -3676,6 +4191,7 @@
+@@ -4017,6 +4533,7 @@
          "recovery": test_recovery();
          "ager": test_ager();
          "collision": test_collision();
@@ -714,8 +742,8 @@ diff -ruN a/tb/chabazite_bench_pkg.sv b/tb/chabazite_bench_pkg.sv
        endcase
        finish_run();
 diff -ruN a/tb/chabazite_model.sv b/tb/chabazite_model.sv
---- a/tb/chabazite_model.sv	2026-12-24 23:42:57.269433939 +0000
-+++ b/tb/chabazite_model.sv	2026-12-24 23:43:01.712401140 +0000
+--- a/tb/chabazite_model.sv	2026-12-26 12:10:41.025331227 +0000
++++ b/tb/chabazite_model.sv	2026-12-26 12:10:36.799144710 +0000
 @@ -15,6 +15,7 @@
    localparam bit [7:0] TARGET_HISTORY = 8'h11;
    localparam bit [7:0] TARGET_PASSED = 8'h12;

@@ -79,6 +79,20 @@ package chabazite_bench_pkg;
     bit [7:0] entry;
   } gate_option_t;
 
+  // gate states that a header of the restart sweep can see
+  localparam int GATE_ENTRY0 = 0;
+  localparam int GATE_ENTRY1 = 1;
+  localparam int GATE_RESYNC = 2;
+  localparam int GATE_OTHER = 3;
+  localparam bit [31:0] RESTART_ENTRY0 = 32'h0000_00FF;
+  localparam bit [31:0] RESTART_ENTRY1 = 32'h0000_FF00;
+
+  typedef struct {
+    longint sample;
+    int state;
+    bit [47:0] verdict;
+  } gate_seen_t;
+
   typedef struct {
     bit [47:0] verdict;
     bit writes;
@@ -260,6 +274,7 @@ package chabazite_bench_pkg;
     bit ring_after_reset;
     bit before_ring_rst;
     real ring_phase;
+    real ring_period;
 
     bit [15:0] tx_words [$];
     bit tx_first [$];
@@ -277,6 +292,10 @@ package chabazite_bench_pkg;
     bit ring_cut_allowed;
     bit ring_busy;
     int ring_frames_done;
+
+    // gate states seen by headers while a restart is watched
+    bit restart_watch;
+    gate_seen_t restart_seen [$];
 
     // stream word read in flight
     bit watch_active;
@@ -322,7 +341,7 @@ package chabazite_bench_pkg;
       wait (clocks_started);
       #(ring_phase);
       forever begin
-        #(RING_PERIOD / 2.0);
+        #(ring_period / 2.0);
         before_ring_rst = ports.ring_rst_n;
         ports.ring_clk = 1'b1;
         ring_edge_time = $realtime;
@@ -330,7 +349,7 @@ package chabazite_bench_pkg;
         ring_edge++;
         ring_after_edge();
         -> ring_tick;
-        #(RING_PERIOD / 2.0 - 0.2);
+        #(ring_period / 2.0 - 0.2);
         ports.ring_clk = 1'b0;
       end
     endtask
@@ -653,6 +672,7 @@ package chabazite_bench_pkg;
         end else begin
           if (clock_edge - item.accept > max_latency) max_latency = int'(clock_edge - item.accept);
           judge_verdict(item, ports.verdict_data, clock_edge);
+          if (restart_watch) restart_observe(item, ports.verdict_data);
         end
       end else begin
         if (ports.verdict_valid) begin
@@ -1068,6 +1088,7 @@ package chabazite_bench_pkg;
     bit ring_abandon;
     bit read_may_be_lost;
     longint answer_core_edge;
+    longint answer_ring_edge;
     int last_write_id;
 
     task ring_transfer(input bit [95:0] frame, input int words, input int wait_limit,
@@ -1118,6 +1139,7 @@ package chabazite_bench_pkg;
       window_first = sent_last_core_edge;
       window_last = returned ? back.first_core_edge : core_edge;
       answer_core_edge = window_last;
+      answer_ring_edge = returned ? back.first_edge : ring_edge;
       if (!returned) begin
         if (!may_be_lost) fail($sformatf("ring frame for target %02h index %04h not returned", target, index));
         return;
@@ -1473,6 +1495,39 @@ package chabazite_bench_pkg;
       time_jump_pending = 1'b1;
       @(core_tick);
     endtask
+
+    // returns at a ring edge's own tick; the event can report a trigger from an earlier time step, so the
+    // time is checked against the edge
+    task ring_edge_now();
+      do @(ring_tick); while ($realtime > ring_edge_time + 0.3);
+    endtask
+
+    // time of a core edge already counted; core_edge_time moves at the edge, core_edge only at its tick
+    function realtime core_edge_time_of(longint clock_edge);
+      realtime counted;
+      counted = core_edge_time;
+      if (longint'(($realtime - core_edge_time) * 1000.0) < 200) counted -= core_period;
+      return counted - real'(core_edge - clock_edge) * core_period;
+    endfunction
+
+    function realtime ring_edge_time_of(longint clock_edge);
+      realtime counted;
+      counted = ring_edge_time;
+      if (longint'(($realtime - ring_edge_time) * 1000.0) < 200) counted -= ring_period;
+      return counted - real'(ring_edge - clock_edge) * ring_period;
+    endfunction
+
+    // core edge that is the last before a ring edge some whole ring cycles from the present one
+    function longint core_edge_before(longint ring_cycles);
+      longint gap;
+      gap = longint'((ring_edge_time + real'(ring_cycles) * ring_period - core_edge_time_of(core_edge)) * 1000.0);
+      return core_edge + (gap - 1) / longint'(core_period * 1000.0);
+    endfunction
+
+    // PTP time that edge core_edge + ahead will sample
+    function longint unsigned ptp_ahead(longint ahead);
+      return ptp_driven + longint'((ptp_fraction + (ahead - 1) * core_period_ps) / 1000);
+    endfunction
 
     function bit [19:0] week_now();
       return time_of_week(seconds_of_ns(ptp_driven), model.register_value(REG_WEEK_OFFSET)[19:0]);
@@ -2325,6 +2380,54 @@ package chabazite_bench_pkg;
       $display("chabazite_tb: enable write %0d ring cycles after a 5-cycle core reset: status %02b", gap, status);
     endtask
 
+    // the shortest core reset, three edges low, whose first edge in reset falls phase ns into the ring cycle
+    // that starts position ring edges after the edge that takes an enable write's last word; the ring clock
+    // runs at its slowest, so that a reset state shorter than its period could fall between two ring edges
+    task short_reset_trial(input int position, input real phase, ref int errors, ref int required);
+      bit [1:0] status;
+      realtime reset_edge;
+      realtime placed;
+      realtime answer_limit;
+      if (model.register_value(REG_CONTROL)[0]) write_register(REG_CONTROL, 64'h0);
+      wait_cycles(12);
+      forever begin
+        realtime target;
+        realtime error;
+        ring_edge_now();
+        target = ring_edge_time + real'(8 + position) * ring_period + phase;
+        error = target - core_edge_time;
+        error = error - core_period * $floor(error / core_period + 0.5);
+        if (error >= -0.04 && error <= 0.04) begin
+          reset_edge = target - error;
+          break;
+        end
+      end
+      fork
+        ring_write(TARGET_REGISTERS, REG_CONTROL, 64'h1, EXPECT_EITHER, 1'b0, status);
+        begin
+          #(reset_edge - 2.5 * core_period - $realtime);
+          ports.core_rst_n = 1'b0;
+          #(3.0 * core_period);
+          ports.core_rst_n = 1'b1;
+        end
+      join
+      placed = core_edge_time_of(last_core_reset_edge);
+      intent(placed > reset_edge - 0.01 && placed < reset_edge + 0.01, "short core reset at its planned edge");
+
+      // the node sees the core's reset through a two-flop synchronizer, so a reset that starts before the
+      // second ring edge ahead of the returned status word must make the answer an error
+      answer_limit = ring_edge_time_of(answer_ring_edge - 2);
+      if (reset_edge < answer_limit) begin
+        required++;
+        check(status == STATUS_ERROR,
+              $sformatf("enable write answered %02b with a 3-edge core reset %0.2f ns into ring cycle %0d after its last word, %0.2f ns before the second ring edge ahead of its answer",
+                        status, phase, position, answer_limit - reset_edge));
+      end
+      if (status == STATUS_ERROR) errors++;
+      wait_cycles(30);
+      read_check(TARGET_REGISTERS, REG_CONTROL);
+    endtask
+
     task test_core_reset();
       bit [1:0] status;
       bit [63:0] value;
@@ -2339,6 +2442,7 @@ package chabazite_bench_pkg;
       int dead_before;
       int live_before;
       int errors;
+      int required;
       int id;
       min_checks = 800;
       direct_forest(16'h00FF);
@@ -2490,6 +2594,20 @@ package chabazite_bench_pkg;
       wait_quiet();
       intent(verdicts_live >= live_before + 400, "live verdicts after the core resets");
       for (int stream = 0; stream < 8; stream++) read_check(TARGET_PASSED, 16'(stream));
+
+      // the shortest reset at sixteen phases of a 41.2 ns ring cycle, in the second and third ring cycles after
+      // the write's last word; at the first phase, 0.44 ns after a ring edge, a reset state of six core cycles
+      // (40.32 ns) would fall between two ring edges
+      ring_period = RING_PERIOD * 1.03;
+      wait_ring(4);
+      errors = 0;
+      required = 0;
+      for (int position = 2; position <= 3; position++)
+        for (int step = 0; step < 16; step++) short_reset_trial(position, ring_period * real'(step) / 16.0 + 0.44, errors, required);
+      $display("chabazite_tb: enable writes with a 3-edge core reset at a 41.2 ns ring period: %0d of 32 answered with error, %0d of them required to be",
+               errors, required);
+      intent(required >= 24, "short resets ahead of the answer");
+      ring_period = RING_PERIOD;
     endtask
 
     // ring reset alone, during a write and during a read
@@ -2907,6 +3025,221 @@ package chabazite_bench_pkg;
       while (ptp_driven < switch_time + 64'd1_500) @(core_tick);
       wait_cycles(latency + 10);
       intent(verdicts_sync > sync_before + 60, what);
+    endtask
+
+    // gate list restarts shortly before the base time, under a header in every slot
+    int restart_answer [2];
+    int restart_outcomes [5];
+
+    function bit [47:0] restart_verdict(bit [255:0] header, int state);
+      match_t match;
+      int missing;
+      string word;
+      moment_t moment;
+      stream_t blank;
+      stream_t updated;
+      bit written;
+      recovery_case_t recovery;
+      missing = 0;
+      match = model.classify(header, missing, word);
+      moment = '0;
+      moment.week_time = week_now();
+      moment.in_sync = state != GATE_RESYNC;
+      case (state)
+        GATE_ENTRY0: moment.gates = RESTART_ENTRY0;
+        GATE_ENTRY1: moment.gates = RESTART_ENTRY1;
+        default: moment.gates = model.register_value(REG_GATE_RESYNC_STATE)[31:0];
+      endcase
+      blank = '0;
+      return matched_verdict(header, match, model.peek(TARGET_SCHEDULE, {8'h0, match.schedule}), moment, 15'h0, blank,
+                             1'b0, updated, written, recovery);
+    endfunction
+
+    function void restart_observe(pending_t item, bit [47:0] observed);
+      gate_seen_t seen;
+      seen.sample = item.accept + 2 * depth + 6;
+      seen.verdict = observed;
+      seen.state = GATE_OTHER;
+      for (int state = GATE_ENTRY0; state <= GATE_RESYNC; state++)
+        if (restart_verdict(item.header, state) == observed) seen.state = state;
+      restart_seen.push_back(seen);
+    endfunction
+
+    function string state_name(int state);
+      case (state)
+        GATE_ENTRY0: return "entry 0";
+        GATE_ENTRY1: return "entry 1";
+        GATE_RESYNC: return "the resync state with bit 43 set";
+        default: return "no gate state of the list";
+      endcase
+    endfunction
+
+    // a header's gate comes from the list as it stands at its decision edge, two edges after its time sample,
+    // so a restart shows in headers sampled up to two edges before it; the first header after the write's
+    // last word that shows a state the old list could not give places the restart no later than two edges
+    // after its sample, and the write's answer bounds it otherwise
+    function longint restart_bound(bit by_enable, longint last_edge, longint answer_edge);
+      longint bound;
+      bit old_known;
+      bound = answer_edge;
+      old_known = 1'b1;
+      foreach (restart_seen[k]) begin
+        bit changed;
+        changed = by_enable ? restart_seen[k].state != GATE_RESYNC : restart_seen[k].state == GATE_RESYNC;
+        if (restart_seen[k].sample <= last_edge) begin
+          if (changed) old_known = 1'b0;
+        end else if (old_known && changed && restart_seen[k].sample + 2 < bound) begin
+          bound = restart_seen[k].sample + 2;
+        end
+      end
+      return bound;
+    endfunction
+
+    // restart before the base: the resync state from the restart to the base, entry 0 from the first sample
+    // at or past it
+    function int short_path_miss(longint bound, longint base_edge);
+      foreach (restart_seen[k]) begin
+        if (restart_seen[k].sample >= base_edge && restart_seen[k].state != GATE_ENTRY0) return k;
+        if (restart_seen[k].sample >= bound && restart_seen[k].sample < base_edge && restart_seen[k].state != GATE_RESYNC)
+          return k;
+      end
+      return -1;
+    endfunction
+
+    // restart at or past the base: the resync state until the restart time plus 4 us, then entry 0 (the
+    // position falls inside it), and in synchronization within the bound
+    function int long_path_miss(longint bound, longint unsigned settle_before, ref bit seen_entry);
+      seen_entry = 1'b0;
+      foreach (restart_seen[k]) begin
+        if (restart_seen[k].sample < bound) continue;
+        if (restart_seen[k].state != GATE_RESYNC && restart_seen[k].state != GATE_ENTRY0) return k;
+        if (ptp_at(restart_seen[k].sample) < settle_before && restart_seen[k].state != GATE_RESYNC) return k;
+        if (seen_entry && restart_seen[k].state == GATE_RESYNC) return k;
+        if (restart_seen[k].sample >= bound + SYNC_BOUND && restart_seen[k].state != GATE_ENTRY0) return k;
+        if (restart_seen[k].state == GATE_ENTRY0) seen_entry = 1'b1;
+      end
+      return -1;
+    endfunction
+
+    function string edge_text(longint distance);
+      string unit;
+      string side;
+      if (distance == 0) return "at";
+      unit = "edges";
+      if (distance == 1 || distance == -1) unit = "edge";
+      side = "after";
+      if (distance < 0) side = "before";
+      return $sformatf("%0d %s %s", distance < 0 ? -distance : distance, unit, side);
+    endfunction
+
+    function string restart_text(string kind, longint base_edge, longint last_edge, int miss);
+      return $sformatf("restart by %s with the base %s the write's last word: the header sampled %s the base got %s (verdict %012h)",
+                       kind, edge_text(base_edge - last_edge), edge_text(restart_seen[miss].sample - base_edge),
+                       state_name(restart_seen[miss].state), restart_seen[miss].verdict);
+    endfunction
+
+    // one restart by commit, or by the list enable, with the base offset cycles after the restart write's last word
+    task restart_trial(input bit by_enable, input int offset);
+      longint planned;
+      longint base_edge;
+      longint last_edge;
+      longint answer_edge;
+      longint bound;
+      longint unsigned base;
+      longint unsigned settle_before;
+      int miss;
+      int long_miss;
+      bit seen_entry;
+      string kind;
+      kind = "commit";
+      if (by_enable) kind = "list enable";
+
+      // the restart write starts at a ring edge planned ahead, so that the base can be placed against its last word
+      ring_edge_now();
+      planned = ring_edge + (by_enable ? 72 : 28);
+      last_edge = core_edge_before(planned + 8 - ring_edge);
+      base_edge = last_edge + offset;
+      // on the sample itself, or 3 ns before it for odd offsets
+      base = ptp_ahead(base_edge - core_edge) - ((offset % 2 != 0) ? 64'd3 : 64'd0);
+      intent(base / NS_PER_SECOND == model.register_value(REG_GATE_BASE_SECONDS), "base within the second already written");
+      restart_seen.delete();
+      restart_watch = 1'b1;
+      if (by_enable) write_register(REG_CONTROL, 64'h1);
+      write_register(REG_GATE_BASE_NS, 64'(base % NS_PER_SECOND));
+      if (by_enable) write_register(REG_GATE_COMMIT, 64'h1);
+      intent(ring_edge < planned, "base written before the planned restart write");
+      while (ring_edge < planned) @(ring_tick);
+      if (by_enable) write_register(REG_CONTROL, 64'h3);
+      else write_register(REG_GATE_COMMIT, 64'h1);
+      answer_edge = answer_core_edge;
+      intent(sent_last_core_edge == last_edge, {"last word of the ", kind, " at its planned edge"});
+      if (restart_answer[by_enable] == 0) restart_answer[by_enable] = int'(answer_edge - last_edge);
+
+      // headers sampled up to 40 cycles past the base and the answer; past the restart time plus 4 us when
+      // the base is not after the write
+      while (core_edge < (base_edge > answer_edge ? base_edge : answer_edge) + 45 + latency) @(core_tick);
+      bound = restart_bound(by_enable, last_edge, answer_edge);
+      settle_before = (base > ptp_at(last_edge + 1) ? base : ptp_at(last_edge + 1)) + 64'd4_000;
+      if (base_edge <= last_edge) while (core_edge < bound + SYNC_BOUND + latency + 10) @(core_tick);
+      miss = short_path_miss(bound, base_edge);
+      long_miss = long_path_miss(bound, settle_before, seen_entry);
+      checks += restart_seen.size();
+
+      if (base_edge > bound) begin
+        restart_outcomes[0]++;
+        if (miss >= 0) fail({restart_text(kind, base_edge, last_edge, miss), ", expected ",
+                             state_name(restart_seen[miss].sample >= base_edge ? GATE_ENTRY0 : GATE_RESYNC),
+                             " since the restart came before the base (", edge_text(bound - last_edge), " the last word at the latest)"});
+      end else if (base_edge <= last_edge) begin
+        restart_outcomes[1]++;
+        intent(seen_entry || long_miss >= 0, "entry 0 after a restart past the base");
+        if (long_miss >= 0) fail({restart_text(kind, base_edge, last_edge, long_miss), ", which a restart past the base does not give"});
+      end else if (miss < 0) begin
+        restart_outcomes[2]++;
+      end else if (long_miss < 0) begin
+        restart_outcomes[3]++;
+      end else begin
+        restart_outcomes[4]++;
+        fail({restart_text(kind, base_edge, last_edge, miss), ", so the restart was not before the base, but the header sampled ",
+              edge_text(restart_seen[long_miss].sample - base_edge), " it got ", state_name(restart_seen[long_miss].state)});
+      end
+
+      // the next commit needs the list in synchronization before it
+      while (restart_seen.size() > 0 && restart_seen[$].state == GATE_RESYNC && core_edge < bound + SYNC_BOUND + latency + 10)
+        @(core_tick);
+      restart_watch = 1'b0;
+    endtask
+
+    task test_gate_restart();
+      int last_offset;
+      min_checks = 2000;
+      direct_forest(16'hFFFF);
+      for (int slot = 0; slot < 16; slot++) begin
+        direct_rule(slot, 8'(slot), 8'(slot), 4'h5);
+        write_word(TARGET_SCHEDULE, 16'(slot), schedule_word(20'd0, 20'd604800, 5'(slot), 16'd0));
+      end
+      write_word(TARGET_GATE_LIST, 16'd0, gate_entry(RESTART_ENTRY0, 32'd100_000));
+      write_word(TARGET_GATE_LIST, 16'd1, gate_entry(RESTART_ENTRY1, 32'd100_000));
+      write_register(REG_GATE_RESYNC_STATE, 64'h0);
+      write_register(REG_DEFAULT_ACTION, 64'h8);
+      write_register(REG_CONTROL, 64'h1);
+      set_gate_list(ptp_driven - 64'd150_000, 64'd400_000, 2);
+      write_register(REG_CONTROL, 64'h3);
+      run_slots(16, 1'b0, 1000000, 0);
+      wait_cycles(SYNC_BOUND + latency + 10);
+
+      // the first trial of each kind, with the base far past the write, finds its answer; the base then steps
+      // one edge at a time from four edges before the write's last word to forty past its answer
+      for (int by_enable = 0; by_enable < 2; by_enable++) begin
+        restart_trial(by_enable[0], 250);
+        last_offset = restart_answer[by_enable] + 40;
+        for (int offset = -4; offset <= last_offset; offset++) restart_trial(by_enable[0], offset);
+      end
+      stop_traffic();
+      $display("chabazite_tb: gate restarts with the base after the restart %0d, before it %0d, open and resolved before %0d, at or past %0d, neither %0d",
+               restart_outcomes[0], restart_outcomes[1], restart_outcomes[2], restart_outcomes[3], restart_outcomes[4]);
+      intent(restart_outcomes[0] > 40 && restart_outcomes[1] >= 8 && restart_outcomes[2] + restart_outcomes[3] + restart_outcomes[4] > 20,
+             "bases on both sides of the restart");
     endtask
 
     // tables changed under full-rate traffic
@@ -3547,6 +3880,7 @@ package chabazite_bench_pkg;
       first_ready_after_reset = -1;
       first_accept_after_reset = -1;
       answer_core_edge = 0;
+      answer_ring_edge = 0;
       stream_write_open = 1'b0;
       stream_write_target = 8'h0;
       stream_write_stream = 8'h0;
@@ -3619,6 +3953,7 @@ package chabazite_bench_pkg;
       ring_after_reset = 1'b0;
       before_ring_rst = 1'b0;
       ring_phase = 13.37;
+      ring_period = RING_PERIOD;
       tx_first_driven = 1'b0;
       tx_last_driven = 1'b0;
       sent_first_edge = 0;
@@ -3630,6 +3965,9 @@ package chabazite_bench_pkg;
       ring_cut_allowed = 1'b0;
       ring_busy = 1'b0;
       ring_frames_done = 0;
+      restart_watch = 1'b0;
+      restart_answer = '{0, 0};
+      foreach (restart_outcomes[k]) restart_outcomes[k] = 0;
       watch_active = 1'b0;
       watch_target = 8'h0;
       watch_stream = 8'h0;
@@ -3670,7 +4008,10 @@ package chabazite_bench_pkg;
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
         "enable": test_enable();
-        "ptp": test_ptp();
+        "ptp": begin
+          test_ptp();
+          test_gate_restart();
+        end
         "update": test_update();
         "week": test_week();
         "recovery": test_recovery();
