@@ -238,8 +238,11 @@ module gate_list (
   logic enabled;
   logic leave;
 
+  // a step reported in START was sampled before the time that START places the restart by, so
+  // it is ignored there; this also drops the report made with a cycle time of zero just after
+  // the first commit that follows a core reset, which would restart the list from a later sample
   assign enabled = gate_enable && cycle_set;
-  assign leave = state != IDLE && (!enabled || gate_commit || time_step);
+  assign leave = state != IDLE && (!enabled || gate_commit || (time_step && state != START));
 
   // list memory, shared by the maintenance bus, the scan and the stepper
   logic        ram_enable;
@@ -335,11 +338,25 @@ module gate_list (
   assign maint_done = word_tag == TAG_MAINT;
   assign maint_read_data = maint_done && !maint_write ? read_word : 64'd0;
 
-  // time compares
+  // copy of entry 0's gate states, written with the list memory and kept like it through a
+  // core reset, so it has no reset
+  logic [31:0] first_state;
+
+  always_ff @(posedge clk) begin
+    if (ram_enable && ram_write && !reset && ram_address == 8'd0) begin
+      first_state <= maint_write_data[31:0];
+    end
+  end
+
+  // time compares; a restart is placed by the time sample of the cycle before START, which
+  // is the first one that the gates answer with GATE_RESYNC_STATE
   logic before_base;
+  logic restart_before_base;
 
   assign before_base = time_seconds < base_seconds
                     || (time_seconds == base_seconds && time_ns < base_ns);
+  assign restart_before_base = previous_seconds < base_seconds
+                            || (previous_seconds == base_seconds && previous_ns < base_ns);
 
 
   // time adder: build time = predecessor time + offset, normalized; serves the lead at a
@@ -388,7 +405,7 @@ module gate_list (
           add_phase <= ADD_IDLE;
         end
         default: begin
-          if (state == START && enabled && !before_base) begin
+          if (state == START && enabled && !restart_before_base) begin
             add_phase <= ADD_SUM;
           end else if (produce == PRODUCE_SELECT) begin
             add_phase <= ADD_SUM;
@@ -768,7 +785,7 @@ module gate_list (
           end
         end
         START: begin
-          if (before_base) begin
+          if (restart_before_base) begin
             state <= FINISH;
           end else begin
             state <= LEAD;
@@ -815,10 +832,26 @@ module gate_list (
     end
   end
 
+  // after a restart before the base time, entry 0 is taken from its copy when the time
+  // reaches the base, since the scan can load the stepper a few cycles after that
+  logic base_pending;
+  logic take_first;
+
+  assign take_first = (base_pending || (state == START && restart_before_base)) && !leave
+                   && !stepper_hold && !gate_in_sync && !before_base;
+
+  always_ff @(posedge clk) begin
+    if (reset || leave) begin
+      base_pending <= 1'b0;
+    end else if (state == START) begin
+      base_pending <= restart_before_base;
+    end
+  end
+
   // gates in force, in synchronization from the first entry taken after a restart
   logic sync_next;
 
-  assign sync_next = state == RUN && !leave && (gate_in_sync || take_next);
+  assign sync_next = !leave && (gate_in_sync || take_next || take_first);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -836,6 +869,8 @@ module gate_list (
       end else if (take_next) begin
         gate_state <= next_state;
         gate_entry <= next_index;
+      end else if (take_first) begin
+        gate_state <= first_state;
       end
     end
   end
