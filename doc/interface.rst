@@ -244,7 +244,7 @@ The node serves one frame at a time. A frame for this node that arrives while an
 
 An access is reported as an error, and a write is not done, when the target or index does not exist, or when the core takes its request as stale. A request is stale when it is still high as the core domain leaves reset, or when it reaches the core, through the core's two-flop synchronizer, within the first 20 ``core_clk`` cycles after the core leaves reset.
 
-An access during which the core domain was in reset is reported as an error too, but a write may already have been done before the reset, as a whole word. The node sees the core's reset state, which rises at the third ``core_clk`` edge after ``core_rst_n`` falls and falls at the sixth ``core_clk`` edge after it rises, through a two-flop synchronizer. The answer is an error when that state is high at any ``ring_clk`` edge from the one before the edge that takes the frame's last word to the second edge before the one at which the returned frame's status word appears on ``ring_out_data``. A read answered with error returns zero data. A read of a write-only register returns zero with status done.
+An access during which the core domain was in reset is reported as an error too, but a write may already have been done before the reset, as a whole word. The node sees the core's reset state, which rises at the third ``core_clk`` edge after ``core_rst_n`` falls and falls at the twelfth ``core_clk`` edge after ``core_rst_n`` rises, through a two-flop synchronizer. The answer is an error when that state is high at any ``ring_clk`` edge from the one before the edge that takes the frame's last word to the second edge before the one at which the returned frame's status word appears on ``ring_out_data``. A read answered with error returns zero data. A read of a write-only register returns zero with status done.
 
 The node returns a frame within 24 ``ring_clk`` cycles of taking its last word.
 

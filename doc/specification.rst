@@ -362,7 +362,7 @@ The ring node and the core's configuration port cross by a four-phase request an
 
 The configuration port drives the tables through a maintenance bus that is relayed by registers in channels S, R and T, in that order. The relay in channel S serves the gate control list and the sequence-recovery unit, the one in R the rule banks, and the one in T the tree levels, the flop nodes and the leaf table. Each relay passes the request on one cycle later and returns the answer of its own units, or of the relay beyond it, one cycle later, so a table in channel T sees a request three cycles after the port and the port sees its answer three cycles after the table. A relay drops its units' request in the cycle after one of them answers and keeps it low until the port drops the request, so a table is accessed once for each request. Only one request is outstanding at a time, so the answer path carries no more than one word. The relays keep the bus at 82 wires towards the tables and 65 back across each pair of macro rows, where the plain bus ran from the port to every table and back (run grt-29).
 
-The 20 cycles cover a request that the ring node raises just before it sees a short core reset. The configuration port holds the core's reset state for three cycles past the reset, so that the shortest reset of three cycles shows for six (40.3 ns), longer than a ``ring_clk`` period, and the ring node reads it through a two-flop synchronizer. The reset state rises at the third ``core_clk`` edge after ``core_rst_n`` falls, and the node sees it at most two ``ring_clk`` cycles (80 ns) later, about 15 ``core_clk`` cycles after the fall. A request raised up to then reaches the core's synchronizer output by the 17th edge after the fall. After the shortest reset the core runs from the sixth edge after the fall, so such a request arrives by the 12th cycle of running, and the node answers the access with error because it has seen the reset. The core must therefore not execute it, and 20 cycles leave a margin of eight. The node raises no new request until 8 ``ring_clk`` cycles (about 48 ``core_clk`` cycles) after it sees the reset end, so a fresh request is never taken as stale.
+The 20 cycles cover a request that the ring node raises just before it sees a short core reset. The configuration port holds the core's reset state for nine cycles past the reset, so that the shortest reset of three cycles shows for twelve (80.6 ns). That is more than one and a half ``ring_clk`` periods at the period plus its uncertainty (41.2 ns), so a ``ring_clk`` edge captures it whatever the phase of the two clocks, the synchronizer's setup and hold and the skew of the crossing. The ring node reads it through a two-flop synchronizer. The reset state rises at the third ``core_clk`` edge after ``core_rst_n`` falls, and the node sees it at most two ``ring_clk`` cycles (82.4 ns) later, by the 16th ``core_clk`` edge after the fall. A request raised up to then reaches the core's synchronizer output by the 18th edge after the fall. After the shortest reset the core runs from the sixth edge after the fall, so such a request arrives by the 13th cycle of running, and the node answers the access with error because it has seen the reset. The core must therefore not execute it, and 20 cycles leave a margin of seven. The node raises no new request until 8 ``ring_clk`` cycles (about 48 ``core_clk`` cycles) after it sees the reset end, so a fresh request is never taken as stale.
 
 Resets
 ======

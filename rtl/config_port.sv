@@ -52,20 +52,20 @@ module config_port #(
 
   state_t state;
 
-  // reset state for the ring node, held for three cycles after the reset: a reset of the
-  // shortest length, three cycles, then shows for six (40.3 ns), longer than a ring clock
-  // period, and the ring node still sees the core running within about 15 core cycles
-  logic [1:0] reset_hold;
+  // reset state for the ring node, held for nine cycles after the reset: a reset of the
+  // shortest length, three cycles, then shows for twelve (80.6 ns), so a ring clock edge
+  // captures it with more than a period to spare at the ring clock's 3 % uncertainty
+  logic [3:0] reset_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reset_hold <= 2'd3;
+      reset_hold <= 4'd9;
       core_reset_state <= 1'b1;
     end else begin
-      if (reset_hold != 2'd0) begin
-        reset_hold <= reset_hold - 2'd1;
+      if (reset_hold != 4'd0) begin
+        reset_hold <= reset_hold - 4'd1;
       end
-      core_reset_state <= reset_hold != 2'd0;
+      core_reset_state <= reset_hold != 4'd0;
     end
   end
 
