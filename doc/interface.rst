@@ -188,7 +188,7 @@ Every accepted header receives exactly one verdict, ``LATENCY`` cycles after the
    * - 47:46
      - Reserved, zero
 
-For a header that is not live, only bits 0 and 11:8 are non-zero, from the default action. For a live header that matches no rule, bits 1, 40, 0 and 11:8 are set from the header and the default action. Bits 3 to 5 and 43 are set only when the matching rule's action enables the schedule checks, and bits 6, 7 and 42 only when sequence recovery was run. For such a header bit 43 is set whenever the gate control list is disabled, restarting or waiting for its base time, and STATUS bit 1 is then clear. Bit 1 depends on the enable and the time-valid flag alone and not on the list, so a header decided before the list's base time can be live, and its gate is then checked in ``GATE_RESYNC_STATE``.
+For a header that is not live, only bits 0 and 11:8 are non-zero, from the default action. For a live header that matches no rule, bits 1, 40, 0 and 11:8 are set from the header and the default action. Bits 3 to 5 and 43 are set only when the matching rule's action enables the schedule checks, and bits 6, 7 and 42 only when sequence recovery was run. For such a header bit 43 is set whenever the gate control list is disabled, waiting for its base time, or restarting at or past it, and STATUS bit 1 is then clear. Bit 1 depends on the enable and the time-valid flag alone and not on the list, so a header decided before the list's base time can be live, and its gate is then checked in ``GATE_RESYNC_STATE``.
 
 The schedule checks and sequence recovery of a header use ``ptp_time`` as sampled at edge 2 x TREE_DEPTH + 6 after the accept edge, edge 20 at ``TREE_DEPTH`` = 7. The window is checked against the time-of-week of that sample (for the value used just after a time step, see the specification, section Time), the gate against the gate states that the list gives for it, and the recovery age against its time stamp.
 
@@ -211,7 +211,7 @@ The action is four bits:
 Register ring
 =============
 
-The ring carries 16-bit words with a valid bit, one word per ``ring_clk`` cycle. Words of a frame are sent in consecutive cycles with ``ring_in_valid`` high. A frame has six words:
+The ring carries 16-bit words with a valid bit, one word per ``ring_clk`` cycle. Words of a frame are sent in consecutive cycles with ``ring_in_valid`` high. The node finds frames by counting words, so a frame may start in the cycle after the previous frame's last word. A frame has six words:
 
 .. list-table:: Ring frame
    :header-rows: 1
@@ -238,20 +238,20 @@ The ring carries 16-bit words with a valid bit, one word per ``ring_clk`` cycle.
      - 15:0
      - Data bits 15:0, 31:16, 47:32, 63:48
 
-Every word that the node does not take is passed on one ``ring_clk`` cycle later, unchanged. The node takes a frame whose node address equals the parameter ``RING_NODE`` (default 1), whose operation is read or write and whose status is 00. It returns the frame after the access, with status 01 (done) or 10 (error), the index unchanged and, for a read, the word read in place of the data. A write returns the data that was written. A frame cut short (``ring_in_valid`` low before its sixth word) is dropped.
+Every word that the node does not take is passed on one ``ring_clk`` cycle later, unchanged. The node takes a frame whose node address equals the parameter ``RING_NODE`` (default 1), whose operation is read or write and whose status is 00. It returns the frame after the access, with status 01 (done) or 10 (error), the index unchanged and, for a read, the word read in place of the data. A write returns its data as sent, with either status. A frame cut short (``ring_in_valid`` low before its sixth word) is dropped.
 
-The node serves one frame at a time. A frame for this node that arrives while an earlier one is still being served is passed on with status 11 (busy) and is not executed. The ring master is expected to keep one frame on the ring at a time, waiting for each frame to return before sending the next; words that arrive while the node is sending a returned frame are dropped.
+The node serves one frame at a time. A frame for this node that arrives while an earlier one is still being served is passed on with status 11 (busy) and is not executed. The ring master is expected to keep one frame on the ring at a time, waiting for each frame to return before sending the next. A frame whose first word is on ``ring_in_data`` in a cycle in which ``ring_out_data`` carries word 0 to 4 of a returned frame is dropped whole, its later words included. A frame whose first word arrives with word 5 or later is handled as usual.
 
 An access is reported as an error, and a write is not done, when the target or index does not exist, or when the core takes its request as stale. A request is stale when it is still high as the core domain leaves reset, or when it reaches the core, through the core's two-flop synchronizer, within the first 20 ``core_clk`` cycles after the core leaves reset.
 
 An access during which the core domain was in reset is reported as an error too, but a write may already have been done before the reset, as a whole word. The node sees the core's reset state, which rises at the third ``core_clk`` edge after ``core_rst_n`` falls and falls at the twelfth ``core_clk`` edge after ``core_rst_n`` rises, through a two-flop synchronizer. The answer is an error when that state is high at any ``ring_clk`` edge from the one before the edge that takes the frame's last word to the second edge before the one at which the returned frame's status word appears on ``ring_out_data``. A read answered with error returns zero data. A read of a write-only register returns zero with status done.
 
-The node returns a frame within 24 ``ring_clk`` cycles of taking its last word.
+The node places the returned frame's last word on ``ring_out_data`` no later than the 14th ``ring_clk`` edge after the edge that takes the frame's last word. The node starts a returned frame only after a cycle in which ``ring_in_valid`` and ``ring_out_valid`` are both low, so each frame that it passes on in the meantime can delay the answer by up to seven cycles. The node raises no request in the 8 ``ring_clk`` cycles after it sees a core reset end, so a frame taken in those cycles can be answered up to 8 cycles later.
 
 Targets
 =======
 
-The whole 64-bit word of a write crosses into the core domain as one request and is written in a single cycle, so a header sees each table word and each register either wholly old or wholly new. Bits above a table's word width are ignored on write and read as zero. Indexes above 255 are errors for every table.
+The whole 64-bit word of a write crosses into the core domain as one request and is written in a single cycle, so a header sees each table word and each register either wholly old or wholly new. Bits above a table's word width are ignored on write and read as zero. Reserved bits inside the width are stored and read back, except bits 62:44 of a meter word. Indexes above 255 are errors for every table.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -388,13 +388,13 @@ Every register is cleared by a core reset. Table contents are not, the tree node
    * - 0x0B
      - GATE_STATE
      - r
-     - Bits 31:0 the gate states in force, bits 39:32 the current entry
+     - Bits 31:0 the gate states in force, bits 39:32 the current entry. Bits 39:32 read 0 while the list is not in synchronization.
    * - 0x0C
      - BLOCK_ID
      - r
      - Bits 15:0 0xCB5A, bits 19:16 ``TREE_DEPTH``, bit 20 set in the final revision
 
-Indexes 0x0D to 0xFFFF are errors.
+Indexes 0x0D to 0xFFFF are errors. A write to a read-only register is answered done and changes nothing. Bits outside a register's fields are ignored on write and read as zero.
 
 Word formats
 ============

@@ -12,7 +12,7 @@ Figures are from the run named beside each, and each run record names the commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Logic cells, base | about 30,500 (estimate) | 25,634 before scan, tree and repair | synth-rtl-1 |
+| Logic cells, base | about 30,500 (estimate) | 41,826 after synthesis of the frozen RTL, before scan, tree and repair, 37 % over the estimate. The flat synthesis of synth-hier-1 gave 41,842, and Yosys counts 41,741 cells, the 16 SRAMs included, for the RTL of commit 710de0b (route-62) | eco-50 sign-off, synth-hier-1, route-62 |
 | Header interval | 5 cycles | 5.00 | eco-50 sign-off (bench) |
 | Verdict latency | 25 cycles or less | 23 | eco-50 sign-off (bench) |
 | Testbench | every run passes | 11 of 11 on the RTL and on the synthesized and routed netlists (gate-level simulation) | eco-50 sign-off |
