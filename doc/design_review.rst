@@ -139,8 +139,8 @@ The revised architecture was reviewed again in the same way. All six cases held,
    * - R22
      - A gate control list with a base time in the future starts at once, in the wrong phase, because the negative difference is taken as unsigned. The difference modulo the cycle time gives 706,176 ns for a base 1 s ahead with a 1 ms cycle.
      - Serious
-     - While the time is before the base the gates hold ``GATE_RESYNC_STATE``, entry 0 starts at the first edge at or past the base, and the divider runs only at or after the base.
-     - ptp (base in the future). Fixed, passes in run bench-rtl-3.
+     - While the time is before the base the gates hold ``GATE_RESYNC_STATE``, entry 0 starts at the first edge at or past the base, and the divider runs only at or after the base. A restart is placed by the first time sample that the gates answer with ``GATE_RESYNC_STATE``, and a copy of entry 0's gate states lets entry 0 start at the base also within the first cycles after a restart.
+     - ptp (base in the future; restarts by commit and by the list enable with the base swept from before the restart to forty cycles after its answer). Passes.
    * - R23
      - The list drifts when its intervals do not add up to the cycle time. Three entries of 333,333 ns against a cycle of 1,000,000 ns drift by 1 us every second.
      - Serious
