@@ -76,7 +76,11 @@ The ECO stage read sign-off's parasitics of this database and repaired on them::
 
 It inserted 179 buffers for 205 slew, 24 fanout and 71 capacitance violations, 126 buffers and 282 resized cells for 983 setup endpoints, and 71 hold buffers. The figures after repair carry a placement estimate for the new nets, which read about 0.8 ns optimistic in eco-53 and eco-54. Then 48,217 nets lost their wires and were routed again from global routing. That detailed routing was still running at landing and was stopped with it, so eco-62 has no database and no sign-off of its own.
 
-Not run
--------
+Project's own checks
+--------------------
 
-The project's own checks (scan shift, four-state check, check-place, check-clock, power feed points) were not run on this database; `make signoff` runs them after the ECO stage. The hand-off views were not written from it.
+``make own-checks`` with FINAL_ODB set to this database (before its ECO stage): the four-state check, scan shift through all nine chains (680, 678, 678, 546, 546, 547, 1,805, 1,652 and 129 flops), check-place (utilization 48.8 %, every floorplan and scan target met), check-clock (SRAM clock offset 0.473 ns, 382 port registers clocked 3.609 to 3.753 ns against a mean of 3.667 ns) and the power feed points pass, and each failing case fails.
+
+The scan shift's failing case first stopped on its own copy: the chain it cuts joins a flop's scan input to its own output, whose net here has an escaped name (\gen_level[2].u_level.maint_write_data[32]), and the copy lost the space that ends such a name, so the check refused to read the netlist ("unparsed pin list"). tests/scan/scan_shift.py now keeps the space, and the case then failed on the cut chain and the chain without its scan enable alone, as intended.
+
+The hand-off views were not written from this database.

@@ -357,6 +357,9 @@ def damage(args):
         if pin == "SCD":
             q_start, q_end = netlist.pins[victim]["Q"][1:]
             replacement = netlist.text[q_start:q_end]
+            # an escaped name ends at white space
+            if replacement.startswith("\\"):
+                replacement += " "
             print("scan: chain %d, %s/SCD now takes its own Q" % (index, victim))
         else:
             replacement = "1'b0"

@@ -33,7 +33,7 @@ Figures are from the run named beside each, and each run record names the commit
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with its test (e4e7339, 710de0b). The RTL of 710de0b was taken from a clean checkout to GDS in route-62 (runs/route-62.rst), whose routed layout has no routing, LVS, DRC or antenna violation in a whole sign-off; setup, hold, slew and capacitance stay open, and signoff/pending lists each with its figure. Its ECO stage (eco-62) and the project's own checks on its database had not finished at landing, so there is no `signoff run --record` of the current RTL yet and `make signoff` has not run to its end at the current commit. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`; all of the project's own checks passed on eco-50's final database, and its hand-off views were written. Those databases were on a machine that has since been replaced and are not rebuilt here.
+The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with its test (e4e7339, 710de0b). The RTL of 710de0b was taken from a clean checkout to GDS in route-62 (runs/route-62.rst), whose routed layout has no routing, LVS, DRC or antenna violation in a whole sign-off; setup, hold, slew and capacitance stay open, and signoff/pending lists each with its figure. The project's own checks pass on that database. Its ECO stage (eco-62) had not finished at landing, so there is no `signoff run --record` of the current RTL yet, `make signoff` has not run to its end at the current commit, and the hand-off views have not been written from the current RTL. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`; all of the project's own checks passed on eco-50's final database, and its hand-off views were written. Those databases were on a machine that has since been replaced and are not rebuilt here.
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
@@ -42,7 +42,7 @@ Closed:
 - Global routing of the frozen RTL without overflow (route-45, channel S at 120 um), with the repair at global routing back in the flow (setup -1.97 to -1.49 ns, hold -0.33 to +0.03 ns with global routing parasitics).
 - Layout of the current RTL through GDS without routing, antenna, DRC or LVS violations in a whole sign-off (route-62, before its ECO stage), and the same for the frozen RTL (route-45) and for the base before the freeze (route-36, route-37). route-62 was built by `make signoff` from an empty work folder on a new machine, and its antenna rounds inserted diodes (600, 10 and 2) and routed to no violation each time.
 - Equivalence, gate-level simulation, crossings, IR drop, power, placement, grid, macro and clock checks pass in sign-off on route-62; all but clocks on route-45 and on eco-50.
-- The project's own checks on eco-50's final database: four-state check, scan shift through all nine chains, check-place (utilization 47.8 %), clock targets and power feed points pass, each with its failing case.
+- The project's own checks on route-62's routed database (before its ECO stage) and on eco-50's final database: four-state check, scan shift through all nine chains, check-place (utilization 48.8 % and 47.8 %), clock targets and power feed points pass, each with its failing case.
 - The ECO stage is in the chain to the GDS (`make signoff` runs `make eco`). It repairs on sign-off's own parasitics of the routed layout and reads the SDC again, which removed the hold misses from the scan_in ports (eco-50).
 - The final revision's RTL and testbench as patches in eco/ (`make final-src`); its twelve runs, mutants and coverage pass (signoff/chabazite_final.toml, in CI).
 - Hand-off views (`make handoff`): GDS, LEF abstract, Liberty models of the slow and fast corners each written in a session of its own, netlists with and without supplies, sign-off's SPEF, the SDC of both modes and the pin order, read back against the database. Tried on eco-50's layout: 445 signal pins, outline 2,144.1 x 1,532.1 um, every clock-to-output arc faster in the fast model; the check fails on a slow model labelled as the fast one.
