@@ -1,7 +1,7 @@
 route-62: the base with the gate list and reset state fixes, from a clean checkout to GDS
 =======================================================================================
 
-route-62 is ``make signoff NUM_CORES=8`` in an empty work folder, with the RTL of commit 710de0b and the flow of 27645f4, which commit fb2c6b6 also holds (the work tree was moved to fb2c6b6 during the run; only documents and the testbench differ, and no stage's inputs). It is the first run of the current flow through detailed routing: fitted wire parasitics, the column clock tree with copied clock gates, and the ECO stage with test_mode free. From synthesis to the routed GDS it took 2 h 46 min. The ECO stage that follows in the same make (eco-62) was still routing at landing.
+route-62 is ``make signoff NUM_CORES=8`` in an empty work folder, with the RTL of commit 710de0b and the flow of 27645f4, which commit fb2c6b6 also holds (the work tree was moved to fb2c6b6 during the run; only documents and the testbench differ, and no stage's inputs). It is the first run of the current flow through detailed routing: fitted wire parasitics, the column clock tree with copied clock gates, and the ECO stage with test_mode free. From synthesis to the routed GDS it took 2 h 46 min. The ECO stage that follows in the same make (eco-62) was stopped in its detailed routing.
 
 .. image:: route-62.png
 
@@ -74,7 +74,7 @@ The ECO stage read sign-off's parasitics of this database and repaired on them::
     eco: before repair   worst slack max -2.07   worst slack min -0.05   tns max -449.93
     eco: after repair    worst slack max -1.26   worst slack min 0.05    tns max -367.73
 
-It inserted 179 buffers for 205 slew, 24 fanout and 71 capacitance violations, 126 buffers and 282 resized cells for 983 setup endpoints, and 71 hold buffers. The figures after repair carry a placement estimate for the new nets, which read about 0.8 ns optimistic in eco-53 and eco-54. Then 48,217 nets lost their wires and were routed again from global routing. That detailed routing was still running at landing and was stopped with it, so eco-62 has no database and no sign-off of its own.
+It inserted 179 buffers for 205 slew, 24 fanout and 71 capacitance violations, 126 buffers and 282 resized cells for 983 setup endpoints, and 71 hold buffers. The figures after repair carry a placement estimate for the new nets, which read about 0.8 ns optimistic in eco-53 and eco-54. Then 48,217 nets lost their wires and were routed again from global routing. Its detailed routing stood at 53,132 and 26,096 violations after its first two iterations (15.6 and 13.0 min) when it was stopped, to give the final revision's detailed routing (route-final-7) the machine's cores before landing. eco-62 therefore has no database and no sign-off of its own; `make signoff` at the current commit starts again at the ECO stage's detailed routing when the work folder is kept.
 
 Project's own checks
 --------------------

@@ -8,7 +8,7 @@ The picture is the routed database of run route-62, the current RTL before its E
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. grt-final-11 and route-final-5 are `make final-layout` at 7e03fd2 through global routing and into detailed routing (the later commits leave the final revision's stamps as they are). route-final-6 is `make final-layout` at e3a616b with detailed routing stopped after its iteration 14, grt-final-12 a trial of a soft blockage at channel R's west mouth through global placement, grt-final-13 a trial of antenna repair on the final revision's global routes, and grt-61 `make grt` of the base at 636b6cc with the repair despite overflow. grt-53 to grt-58 and grt-60 place the base with its key copies beside their compares (grt-57 is `make grt` at commits 6c28e27 and eec36dc), and grt-59 is `make grt` of the base at 9facb92. Commits e4e7339 and 710de0b changed the RTL under the freeze (the gate list's restart before its base time and the core's reset state seen by the ring node; run bench-rtl-4). route-62 is `make signoff` of that RTL in an empty work folder, with the flow of 27645f4, which commit fb2c6b6 also holds: the figures marked route-62 sign-off are from a whole `signoff run` of its routed database before the ECO stage (without --record, so runs/signoff.csv still holds eco-50's figures), and eco-62, its ECO stage, was stopped in detailed routing at landing. route-final-7 is `make final-layout FINAL_STAGE=drt` of the same RTL with detailed routing bounded at iteration 8. The run records are in runs/, with the table of all runs in runs/runs.csv and the last recorded whole sign-off's figures (eco-50) in runs/signoff.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. grt-final-11 and route-final-5 are `make final-layout` at 7e03fd2 through global routing and into detailed routing (the later commits leave the final revision's stamps as they are). route-final-6 is `make final-layout` at e3a616b with detailed routing stopped after its iteration 14, grt-final-12 a trial of a soft blockage at channel R's west mouth through global placement, grt-final-13 a trial of antenna repair on the final revision's global routes, and grt-61 `make grt` of the base at 636b6cc with the repair despite overflow. grt-53 to grt-58 and grt-60 place the base with its key copies beside their compares (grt-57 is `make grt` at commits 6c28e27 and eec36dc), and grt-59 is `make grt` of the base at 9facb92. Commits e4e7339 and 710de0b changed the RTL under the freeze (the gate list's restart before its base time and the core's reset state seen by the ring node; run bench-rtl-4). route-62 is `make signoff` of that RTL in an empty work folder, with the flow of 27645f4, which commit fb2c6b6 also holds: the figures marked route-62 sign-off are from a whole `signoff run` of its routed database before the ECO stage (without --record, so runs/signoff.csv still holds eco-50's figures), and eco-62, its ECO stage, was stopped in detailed routing. route-final-7 is `make final-layout FINAL_STAGE=drt` of the same RTL with detailed routing bounded at iteration 8. The run records are in runs/, with the table of all runs in runs/runs.csv and the last recorded whole sign-off's figures (eco-50) in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Figures are from the run named beside each, and each run record names the commit
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with its test (e4e7339, 710de0b). The RTL of 710de0b was taken from a clean checkout to GDS in route-62 (runs/route-62.rst), whose routed layout has no routing, LVS, DRC or antenna violation in a whole sign-off; setup, hold, slew and capacitance stay open, and signoff/pending lists each with its figure. The project's own checks pass on that database. Its ECO stage (eco-62) had not finished at landing, so there is no `signoff run --record` of the current RTL yet, `make signoff` has not run to its end at the current commit, and the hand-off views have not been written from the current RTL. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`; all of the project's own checks passed on eco-50's final database, and its hand-off views were written. Those databases were on a machine that has since been replaced and are not rebuilt here.
+The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with its test (e4e7339, 710de0b). The RTL of 710de0b was taken from a clean checkout to GDS in route-62 (runs/route-62.rst), whose routed layout has no routing, LVS, DRC or antenna violation in a whole sign-off; setup, hold, slew and capacitance stay open, and signoff/pending lists each with its figure. The project's own checks pass on that database. Its ECO stage (eco-62) was stopped in detailed routing, so there is no `signoff run --record` of the current RTL yet, `make signoff` has not run to its end at the current commit, and the hand-off views have not been written from the current RTL. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`; all of the project's own checks passed on eco-50's final database, and its hand-off views were written. Those databases were on a machine that has since been replaced and are not rebuilt here.
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
@@ -55,7 +55,7 @@ Open:
 - Hold: -0.037 ns on 9 endpoints at the fast corner, from the channel T relay's registers to the next relay's, and -0.007 ns on 3 at the slow corner, from the input stage's header to the tree's key register (route-62, before its ECO stage). eco-50 missed by 0.026 ns on 3 endpoints at the fast corner.
 - Register clock slew is met in route-62. In eco-50 2 of 7,226 register clock pins (u_rule.gen_bank[1].prefix[3] and [5]) stood at 209.2 ps against 150 ps at the typical corner. Their leaf buffer stands 275 um above them, and drives only them and one dummy load. The ECO stage of commit 5ba4b25 moves such a buffer to its loads, which met the limit in eco-53 and eco-54.
 - The reset bypass's driver, a sg13g2_nand2_1 on 0.49 pF, is the worst slew in every routed run (4.6 ns; 5.04 ns in route-62 before its ECO stage). repair_design never saw it while the SDC held test_mode constant; the ECO stage of commit 1ea862b repairs with test_mode free and buffered it in eco-51, which was not routed.
-- signoff/chabazite.toml reads the ECO stage's layout (build/flow_eco). At the current commit `make signoff` rebuilds it from the current RTL; its first run stopped in the ECO stage's detailed routing at landing (eco-62), so the ECO stage's result for the current RTL is not known. The eco-50 layout was made by `make eco` at commit 62aad71 from route-45's layout.
+- signoff/chabazite.toml reads the ECO stage's layout (build/flow_eco). At the current commit `make signoff` rebuilds it from the current RTL; its first run was stopped in the ECO stage's detailed routing (eco-62), so the ECO stage's result for the current RTL is not known. The eco-50 layout was made by `make eco` at commit 62aad71 from route-45's layout.
 - Sign-off's port skew at the slow corner rose from 0.268 ns (eco-45) to 0.426 ns (eco-50) against its bar of 0.5 ns (mean arrival 4.212 to 4.377 ns). Both runs routed the clock nets again after the repair, and the cause of the change was not analysed. route-62, before its ECO stage, reads 0.231 ns.
 - The final revision is not routed. Its meters came out far larger than planned: hierarchical synthesis gives the meter bank 8,278 cells and 121,388 um² (grt-final-4), against the estimate of about 2,500 cells, and the final revision places at 48.9 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows. On the base's floorplan global routing overflowed beside the rule banks (1,139 units, grt-final-3). With its macros 60 um apart in their rows (commit 612a36b, the outline and pins unchanged) the tree stage ends at -0.97 ns (TNS -102.6 ns) and global routing at 24 units of overflow in channel T (route-final-3); with 90 um at -1.60 ns and 37 units (grt-final-5). Global routing with overflow skips its repair, and there the clock tree's inner nets, which cross two to four macro rows, put the rule banks' registers at 9.43 ns of clock arrival, so setup stood at -10.33 ns and hold at -4.23 ns. Repairing anyway (commit 2f59293, reverted) took setup to -7.62 ns but its hold repair did not converge. route-final-3's detailed routing (14 threads) went from 79,784 violations after its first iteration to 1,212 after its tenth, and was stopped at landing. The tree's branch buffers had been moved across the rows: the tree builder took the channels' density blockages for hard ones and moved every branch buffer inside the boxes they formed with the macros to their edges, the strips' trees reached over the rows to some 660 registers west and east of them, and the leaf step pulled the trunk off the east channel. Commit 18c4abc gives the final revision (CLOCK_COLUMN_TREES) column trees, takes the blockages out while the tree is built, moves only leaf buffers and copies clock gates whose registers lie in several strips or columns. On route-final-3's placement the latest launch clock among the worst paths at global routing fell from 9.43 to 4.08 ns, and setup and hold before any repair from -10.33 and -4.23 to -4.19 and -1.57 ns (grt-final-8). Global routing still leaves 15 units of overflow under the TopMetal1 strap at x 1,387.5 um in channel T. Commit 2866a01 has the final revision repair anyway and route again from the start (GLOBAL_ROUTE_REPAIR_OVERFLOW), which on the same database ended at -2.45 ns of setup, -0.17 ns of hold and 10 units of overflow (grt-final-9). The worst paths left are the rule stage's first match and the core reset into the meters' charge registers. A clean `make final-layout FINAL_STAGE=grt` at 2866a01 gave exactly grt-final-8's figures through global routing (grt-final-10, stopped in its repair at landing). Detailed routing of grt-final-9's database went from 76,982 violations after its first iteration to 3,821 after its fifth and was stopped at landing (route-final-4), so the final revision is still not routed to the end. route-final-5, the same database routed again from a clean global routing at 10 threads, repeated route-final-4's counts and reached 120 violations after its sixteenth iteration, most of them shorts on Metal2 where channel R meets the west street among the meters' nets, and was stopped at landing, since its last iterations ran on one thread and removed one to eight violations each. route-final-6 (commit e3a616b) stops detailed routing after its iteration 14 so that a database is written: the first detailed routing repeated route-final-5's counts to 129 violations in 3.2 hours, then the antenna check found 398 violations, the repair inserted 649 diodes, and the detailed routing that follows each antenna round started again from 27,368 violations. It fell only to 371 after twelve more iterations, from the ninth on mostly on one thread, and was stopped at landing, again without a database. Antenna repair on the global routes instead stopped in the incremental global routing with GRT-0232 (grt-final-13), and a soft blockage at channel R's west mouth raised the placement's overflow estimate (grt-final-12). Commit c5b3e9d therefore writes a database after the first detailed routing (`make drt`) and runs the antenna rounds from it (`make route`), so that the next run can stop between them without losing the routing. The first meter patch's run (route-final-2, commit 50e3b4f) had converged once and then looped on antenna repair.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
