@@ -83,4 +83,4 @@ Project's own checks
 
 The scan shift's failing case first stopped on its own copy: the chain it cuts joins a flop's scan input to its own output, whose net here has an escaped name (\gen_level[2].u_level.maint_write_data[32]), and the copy lost the space that ends such a name, so the check refused to read the netlist ("unparsed pin list"). tests/scan/scan_shift.py now keeps the space, and the case then failed on the cut chain and the chain without its scan enable alone, as intended.
 
-The hand-off views were not written from this database.
+``make handoff REVISION=base`` with HANDOFF_WORK set to this work folder wrote the hand-off views from this database (before its ECO stage) and read them back: outline 2,144.1 x 1,532.1 um, 445 signal pins (389 on Metal2, 56 on Metal3) and the two supplies on TopMetal1, and 72 clock-to-output arcs each faster in the fast model (verdict_valid 4.891 ns slow, 2.075 ns fast). ``make handoff-bad`` failed on the slow model labelled fast, as intended.

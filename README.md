@@ -33,7 +33,7 @@ Figures are from the run named beside each, and each run record names the commit
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with its test (e4e7339, 710de0b). The RTL of 710de0b was taken from a clean checkout to GDS in route-62 (runs/route-62.rst), whose routed layout has no routing, LVS, DRC or antenna violation in a whole sign-off; setup, hold, slew and capacitance stay open, and signoff/pending lists each with its figure. The project's own checks pass on that database. Its ECO stage (eco-62) was stopped in detailed routing, so there is no `signoff run --record` of the current RTL yet, `make signoff` has not run to its end at the current commit, and the hand-off views have not been written from the current RTL. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`; all of the project's own checks passed on eco-50's final database, and its hand-off views were written. Those databases were on a machine that has since been replaced and are not rebuilt here.
+The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with its test (e4e7339, 710de0b). The RTL of 710de0b was taken from a clean checkout to GDS in route-62 (runs/route-62.rst), whose routed layout has no routing, LVS, DRC or antenna violation in a whole sign-off; setup, hold, slew and capacitance stay open, and signoff/pending lists each with its figure. The project's own checks pass on that database. Its ECO stage (eco-62) was stopped in detailed routing, so there is no `signoff run --record` of the current RTL yet and `make signoff` has not run to its end at the current commit. The hand-off views of the base were written from route-62's routed layout. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`; all of the project's own checks passed on eco-50's final database, and its hand-off views were written. Those databases were on a machine that has since been replaced and are not rebuilt here.
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
@@ -45,7 +45,7 @@ Closed:
 - The project's own checks on route-62's routed database (before its ECO stage) and on eco-50's final database: four-state check, scan shift through all nine chains, check-place (utilization 48.8 % and 47.8 %), clock targets and power feed points pass, each with its failing case.
 - The ECO stage is in the chain to the GDS (`make signoff` runs `make eco`). It repairs on sign-off's own parasitics of the routed layout and reads the SDC again, which removed the hold misses from the scan_in ports (eco-50).
 - The final revision's RTL and testbench as patches in eco/ (`make final-src`); its twelve runs, mutants and coverage pass (signoff/chabazite_final.toml, in CI).
-- Hand-off views (`make handoff`): GDS, LEF abstract, Liberty models of the slow and fast corners each written in a session of its own, netlists with and without supplies, sign-off's SPEF, the SDC of both modes and the pin order, read back against the database. Tried on eco-50's layout: 445 signal pins, outline 2,144.1 x 1,532.1 um, every clock-to-output arc faster in the fast model; the check fails on a slow model labelled as the fast one.
+- Hand-off views (`make handoff`): GDS, LEF abstract, Liberty models of the slow and fast corners each written in a session of its own, netlists with and without supplies, sign-off's SPEF, the SDC of both modes and the pin order, read back against the database. Written from route-62's routed layout of the current RTL, before its ECO stage (HANDOFF_WORK=build/flow), and before that from eco-50's: 445 signal pins, outline 2,144.1 x 1,532.1 um, every clock-to-output arc faster in the fast model; the check fails on a slow model labelled as the fast one.
 
 Open:
 - Setup at the slow corner after routing: -2.07 ns on 878 endpoints (TNS -449.9 ns) for the current RTL before its ECO stage (route-62), -2.02 ns on 553 endpoints (TNS -260.7 ns) in eco-50's sign-off, -2.38 ns in route-45's, worst from a rule bank's word select through the key word mux and the compare into the first-match register. 280 pins are over the slew limit and 35 over the capacitance limit. After the clock tree the frozen RTL stands at -0.81 ns (route-45) and -0.53 ns (grt-42) with the platform's wire parasitics, against the target of about -0.34 ns. Three different attempts have missed it: the rule merge one cycle later (grt-46, withdrawn), repair rounds that keep the routed wires (eco-53, eco-54), and hierarchical synthesis with the rule stage fenced into its channel (grt-49). It stays listed with eco-50's figure and cause, and the hand-off views are written from eco-50's layout. With the final revision's clock tree on the base (grt-50, -1.03 ns after the tree) the launch and capture clocks of the worst paths differ by less than 0.01 ns, so the clock is not the cause. The placer keeps every level's 256-bit key copy in the east channel where the key enters, not beside the level's compare in channel T, and the path from level 4's node word to level 5's next index runs about 3.2 mm of wire in one cycle. Holding the key copies firm in their channels during placement (grt-51) filled channel T and pushed the compare logic into the west street (-6.55 ns at placement), OpenROAD's region fences beside each macro stopped the placer (GPL-0301), and core-wide regions for channels T and R gave -7.27 ns at placement (grt-52). Spreading each copy on a sparse lattice over its half of channel T beside its macro (the rule stage's copies in channel R), firm during global placement, with the placer's timing weight limit raised from 1.9 to 8, met the bar at placement (-0.26 ns at detailed placement, -0.50 ns after the tree, grt-56 and grt-57 from commit 6c28e27). But the chains between the copies then ran along channel T and across the rows, the placement's wire length grew from 3.80 to 5.14 m and global routing ended with 22,285 units of overflow, so the change was taken out again (commit 32ad485). Either change alone did not help (grt-54, grt-55). A macro order in which the chain runs one way along channel T, tried once with the same lattice and weights, kept global placement from converging (grt-60).
