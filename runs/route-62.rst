@@ -28,7 +28,7 @@ The antenna rounds of flow/antenna_route.tcl then ran for the first time with di
 Sign-off of the routed layout
 -----------------------------
 
-``signoff run signoff/chabazite.toml -D layout=build/flow -j 4`` (without --record, 32 min) judged this database, before the ECO stage. 25 groups passed, DRC and LVS among them; slack and electrical stay open, clocks failed only because its pending row now covers nothing, and record because the figures in runs/signoff.csv are eco-50's. Against eco-50, the sign-off layout of the frozen RTL:
+``signoff run signoff/chabazite.toml -D layout=build/flow -j 4`` (32 min) judged this database, before the ECO stage. 25 groups passed, DRC and LVS among them; slack and electrical stay open, clocks failed only because its pending row now covered nothing, and record because the figures in runs/signoff.csv were eco-50's. With the clocks row taken out of signoff/pending, ``signoff run --record`` of the same database (commit 95a3444, 6 jobs) gave SIGNOFF OPEN: 27 groups passed, slack and electrical open with the same figures, and runs/signoff.csv now holds its figures. Against eco-50, the sign-off layout of the frozen RTL:
 
 .. list-table::
    :header-rows: 1

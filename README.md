@@ -8,7 +8,7 @@ The picture is the routed database of run route-62, the current RTL before its E
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. grt-final-11 and route-final-5 are `make final-layout` at 7e03fd2 through global routing and into detailed routing (the later commits leave the final revision's stamps as they are). route-final-6 is `make final-layout` at e3a616b with detailed routing stopped after its iteration 14, grt-final-12 a trial of a soft blockage at channel R's west mouth through global placement, grt-final-13 a trial of antenna repair on the final revision's global routes, and grt-61 `make grt` of the base at 636b6cc with the repair despite overflow. grt-53 to grt-58 and grt-60 place the base with its key copies beside their compares (grt-57 is `make grt` at commits 6c28e27 and eec36dc), and grt-59 is `make grt` of the base at 9facb92. Commits e4e7339 and 710de0b changed the RTL under the freeze (the gate list's restart before its base time and the core's reset state seen by the ring node; run bench-rtl-4). route-62 is `make signoff` of that RTL in an empty work folder, with the flow of 27645f4, which commit fb2c6b6 also holds: the figures marked route-62 sign-off are from a whole `signoff run` of its routed database before the ECO stage (without --record, so runs/signoff.csv still holds eco-50's figures), and eco-62, its ECO stage, was stopped in detailed routing. route-final-7 is `make final-layout FINAL_STAGE=drt` of the same RTL with detailed routing bounded at iteration 8. The run records are in runs/, with the table of all runs in runs/runs.csv and the last recorded whole sign-off's figures (eco-50) in runs/signoff.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. grt-final-11 and route-final-5 are `make final-layout` at 7e03fd2 through global routing and into detailed routing (the later commits leave the final revision's stamps as they are). route-final-6 is `make final-layout` at e3a616b with detailed routing stopped after its iteration 14, grt-final-12 a trial of a soft blockage at channel R's west mouth through global placement, grt-final-13 a trial of antenna repair on the final revision's global routes, and grt-61 `make grt` of the base at 636b6cc with the repair despite overflow. grt-53 to grt-58 and grt-60 place the base with its key copies beside their compares (grt-57 is `make grt` at commits 6c28e27 and eec36dc), and grt-59 is `make grt` of the base at 9facb92. Commits e4e7339 and 710de0b changed the RTL under the freeze (the gate list's restart before its base time and the core's reset state seen by the ring node; run bench-rtl-4). route-62 is `make signoff` of that RTL in an empty work folder, with the flow of 27645f4, which commit fb2c6b6 also holds: the figures marked route-62 sign-off are from a whole `signoff run --record` of its routed database before the ECO stage (SIGNOFF OPEN, 27 groups passed), which runs/signoff.csv holds, and eco-62, its ECO stage, was stopped in detailed routing. route-final-7 is `make final-layout FINAL_STAGE=drt` of the same RTL with detailed routing bounded at iteration 8. The run records are in runs/, with the table of all runs in runs/runs.csv and the last recorded whole sign-off's figures (route-62) in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Figures are from the run named beside each, and each run record names the commit
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with its test (e4e7339, 710de0b). The RTL of 710de0b was taken from a clean checkout to GDS in route-62 (runs/route-62.rst), whose routed layout has no routing, LVS, DRC or antenna violation in a whole sign-off; setup, hold, slew and capacitance stay open, and signoff/pending lists each with its figure. The project's own checks pass on that database. Its ECO stage (eco-62) was stopped in detailed routing, so there is no `signoff run --record` of the current RTL yet and `make signoff` has not run to its end at the current commit. The hand-off views of the base were written from route-62's routed layout. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`; all of the project's own checks passed on eco-50's final database, and its hand-off views were written. Those databases were on a machine that has since been replaced and are not rebuilt here.
+The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with its test (e4e7339, 710de0b). The RTL of 710de0b was taken from a clean checkout to GDS in route-62 (runs/route-62.rst), whose routed layout has no routing, LVS, DRC or antenna violation in a whole sign-off; setup, hold, slew and capacitance stay open, and signoff/pending lists each with its figure. The project's own checks pass on that database. Its ECO stage (eco-62) was stopped in detailed routing, so `make signoff` has not run to its end at the current commit; a whole `signoff run --record` of route-62's layout before the ECO stage gave SIGNOFF OPEN with slack and electrical open. The hand-off views of the base were written from route-62's routed layout. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`; all of the project's own checks passed on eco-50's final database, and its hand-off views were written. Those databases were on a machine that has since been replaced and are not rebuilt here.
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
