@@ -18,3 +18,19 @@ Detailed routing
 ----------------
 
 The first iteration ended at 87,968 violations (route-final-5: 76,982) after 26 min at 7 threads.
+The router stopped after iteration 8, as bounded, and wrote 5_2_drt.odb, the final revision's first database written by detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Violations
+     - Minutes
+   * - 0 to 4
+     - 87,968, 46,557, 44,486, 8,133, 4,336
+     - 26.2, 20.4, 21.2, 15.3, 9.4
+   * - 5 to 8
+     - 3,177, 2,508, 1,773, 1,354
+     - 7.8, 7.3, 9.5, about 6
+
+route-final-5 stood at 1,008 after its iteration 8 (10 threads, grt-final-11's database). The antenna rounds, fill and GDS (``make final-layout FINAL_STAGE=final FINAL_DETAILED_ROUTE_END_ITERATION=8``) were not started, so there is still no GDS, ECO, sign-off or hand-off of the final revision. The violations left were not analysed by place, and no picture was drawn.
