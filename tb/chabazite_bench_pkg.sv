@@ -1091,6 +1091,11 @@ package chabazite_bench_pkg;
     longint answer_ring_edge;
     int last_write_id;
 
+    // frame for another node sent right behind the next access
+    bit behind_armed;
+    bit [95:0] behind_frame;
+    int behind_passed;
+
     task ring_transfer(input bit [95:0] frame, input int words, input int wait_limit,
                                  output bit returned, output ring_frame_t back);
       longint start;
@@ -1108,8 +1113,22 @@ package chabazite_bench_pkg;
         tx_first.push_back(k == 0);
         tx_last.push_back(k == words - 1);
       end
+      if (behind_armed) begin
+        for (int k = 0; k < 6; k++) begin
+          tx_words.push_back(behind_frame[16*k +: 16]);
+          tx_first.push_back(1'b0);
+          tx_last.push_back(1'b0);
+        end
+      end
       start = ring_edge;
-      while (rx_frames.size() == 0 && ring_edge < start + words + 1 + wait_limit && !ring_abandon) @(ring_tick);
+      forever begin
+        while (behind_armed && rx_frames.size() > 0 && rx_frames[0].words == behind_frame) begin
+          void'(rx_frames.pop_front());
+          behind_passed++;
+        end
+        if (rx_frames.size() > 0 || ring_edge >= start + words + 1 + wait_limit || ring_abandon) break;
+        @(ring_tick);
+      end
       if (rx_frames.size() > 0) begin
         back = rx_frames.pop_front();
         returned = 1'b1;
@@ -2382,13 +2401,19 @@ package chabazite_bench_pkg;
 
     // the shortest core reset, three edges low, whose first edge in reset falls phase ns into the ring cycle
     // that starts position ring edges after the edge that takes an enable write's last word; the ring clock
-    // runs at its slowest, so that a reset state shorter than its period could fall between two ring edges
-    task short_reset_trial(input int position, input real phase, ref int errors, ref int required);
+    // runs at its slowest, so that a reset state shorter than its period could fall between two ring edges.
+    // With behind set, a frame for another node follows the write's last word at once.
+    task short_reset_trial(input int position, input real phase, input bit behind, ref int errors, ref int required);
       bit [1:0] status;
       realtime reset_edge;
       realtime placed;
       realtime answer_limit;
       if (model.register_value(REG_CONTROL)[0]) write_register(REG_CONTROL, 64'h0);
+      if (behind) begin
+        behind_frame = {random_word(), random_word(), random_word()};
+        behind_frame[15:0] = {2'b10, 2'b00, 4'd2, 8'h07};
+      end
+      behind_passed = 0;
       wait_cycles(12);
       forever begin
         realtime target;
@@ -2402,6 +2427,7 @@ package chabazite_bench_pkg;
           break;
         end
       end
+      behind_armed = behind;
       fork
         ring_write(TARGET_REGISTERS, REG_CONTROL, 64'h1, EXPECT_EITHER, 1'b0, status);
         begin
@@ -2411,6 +2437,8 @@ package chabazite_bench_pkg;
           ports.core_rst_n = 1'b1;
         end
       join
+      behind_armed = 1'b0;
+      if (behind) check(behind_passed == 1, $sformatf("frame behind the enable write passed on %0d times", behind_passed));
       placed = core_edge_time_of(last_core_reset_edge);
       intent(placed > reset_edge - 0.01 && placed < reset_edge + 0.01, "short core reset at its planned edge");
 
@@ -2420,8 +2448,8 @@ package chabazite_bench_pkg;
       if (reset_edge < answer_limit) begin
         required++;
         check(status == STATUS_ERROR,
-              $sformatf("enable write answered %02b with a 3-edge core reset %0.2f ns into ring cycle %0d after its last word, %0.2f ns before the second ring edge ahead of its answer",
-                        status, phase, position, answer_limit - reset_edge));
+              $sformatf("enable write%s answered %02b with a 3-edge core reset %0.2f ns into ring cycle %0d after its last word, %0.2f ns before the second ring edge ahead of its answer",
+                        behind ? " with a frame behind" : "", status, phase, position, answer_limit - reset_edge));
       end
       if (status == STATUS_ERROR) errors++;
       wait_cycles(30);
@@ -2603,10 +2631,24 @@ package chabazite_bench_pkg;
       errors = 0;
       required = 0;
       for (int position = 2; position <= 3; position++)
-        for (int step = 0; step < 16; step++) short_reset_trial(position, ring_period * real'(step) / 16.0 + 0.44, errors, required);
+        for (int step = 0; step < 16; step++)
+          short_reset_trial(position, ring_period * real'(step) / 16.0 + 0.44, 1'b0, errors, required);
       $display("chabazite_tb: enable writes with a 3-edge core reset at a 41.2 ns ring period: %0d of 32 answered with error, %0d of them required to be",
                errors, required);
       intent(required >= 24, "short resets ahead of the answer");
+
+      // In those cycles the core leaves reset while the request is still up, so the stale request makes the
+      // answer an error whatever the reset state does. A frame right behind the write holds the answer back
+      // by two ring cycles, so a reset in the fourth or fifth ring cycle comes after the node has taken the
+      // acknowledge and before the status word leaves, and only the reset state makes the answer an error.
+      errors = 0;
+      required = 0;
+      for (int position = 4; position <= 5; position++)
+        for (int step = 0; step < 16; step++)
+          short_reset_trial(position, ring_period * real'(step) / 16.0 + 0.44, 1'b1, errors, required);
+      $display("chabazite_tb: the same with a frame behind each write: %0d of 32 answered with error, %0d of them required to be",
+               errors, required);
+      intent(required == 32, "short resets after the acknowledge and ahead of the held-back answer");
       ring_period = RING_PERIOD;
     endtask
 
@@ -3975,6 +4017,9 @@ package chabazite_bench_pkg;
       ring_abandon = 1'b0;
       read_may_be_lost = 1'b0;
       last_write_id = 0;
+      behind_armed = 1'b0;
+      behind_frame = '0;
+      behind_passed = 0;
       slot_count = 1;
       slot_next = 0;
       slot_rtag = 1'b0;
