@@ -16,7 +16,7 @@ RTL freeze
 
 The base RTL is frozen at commit 9d9d185 with ``TREE_DEPTH`` 7. The last changes before the freeze shortened the rule match, the tree levels' read enable and the seconds advance, each for a path that missed setup after the clock tree. A first freeze at commit 3f0b97e compared every key word in the rule stage, and global routing of that RTL did not converge, because the compares crowded channel R. Commit 9d9d185 selects the key word before a single compare again and keeps the rule stage's key copies at the banks (run record grt-39). From then on, a change to the base RTL needs a reason from a timing or sign-off report, a review finding or a failing test, and its commit message gives it. The final revision changes the frozen RTL only by the patch in eco/.
 
-Two changes have been made under the freeze. Commit e4e7339 starts the gate list's entry 0 at the base time after a restart shortly before it (the ptp run's restart sweep fails without it). Commit 710de0b holds the core's reset state for nine cycles past the reset, so that a ``ring_clk`` edge captures it with margin (section Configuration); the core_reset run's trials of the shortest reset at a 41.2 ns ring clock pass with and without it, since the margin rests on the synchronizer's timing, which zero-delay simulation does not show.
+Two changes have been made under the freeze. Commit e4e7339 starts the gate list's entry 0 at the base time after a restart shortly before it (the ptp run's restart sweep fails without it). Commit 710de0b holds the core's reset state for nine cycles past the reset, so that a ``ring_clk`` edge captures it with margin (section Configuration); the core_reset run fails without it, where a frame for another node right behind an enable write holds the answer back and the shortest reset at a 41.2 ns ring clock comes after the core's acknowledge. The margin beyond one ring clock period rests on the synchronizer's timing, which zero-delay simulation does not show.
 
 The outline is fixed with the freeze: a die of 2,144.1 x 1,532.1 um and a core of 2,141.28 x 1,527.12 um, with the row stack and pin placement of the floorplan scripts.
 

@@ -99,3 +99,4 @@ bench-rtl-4,65cb314 (tests) on the RTL of 27645f4 and of 710de0b,testbench (RTL)
 route-62,710de0b RTL with the flow of 27645f4 (same stage inputs as fb2c6b6; make signoff in an empty work folder; 8 threads),GDS and whole sign-off before the ECO stage (SIGNOFF FAIL: 25 passed; open slack electrical; clocks fails only on its unused pending row; record against eco-50's figures; then with --record and that row removed SIGNOFF OPEN: 27 passed),-2.071 (signoff slow func); -1.34 after the tree; -6.48 before and -2.30 after the repair at global routing; -1.73 final report,-449.9 (signoff); -388.0 after the tree; -811.2 after the repair at global routing,-0.037 (signoff fast); -0.007 (signoff slow),0,0 (router); signoff routing lvs drc antenna pass,937564 (signoff cell_area_um2),41725 (signoff synth_cells),detailed routing 52312 to 0 in 17 iterations (71.5 min); antenna 275 nets and 600 diodes then 8 and 10 then 2 and 2; utilization 48.8 %; 230 slew and 17 capacitance misses; register clock slew met
 eco-62,the ECO stage of make signoff on route-62,ECO detailed routing (stopped after its second iteration at 26096 violations to free the cores for route-final-7),-2.07 before and -1.26 after the repair (sign-off parasitics; the new nets on a placement estimate),-449.9 before; -367.7 after the repair,-0.05 before; +0.05 after the repair,not reported,not routed to the end,not measured,not counted,179 buffers for slew fanout and capacitance; 126 buffers and 282 resized for 983 setup endpoints; 71 hold buffers; 48217 nets routed again
 route-final-7,710de0b RTL with the meter patches (stage inputs as fb2c6b6; make final-layout FINAL_STAGE=drt in an empty work folder; 7 threads; detailed routing restarted with FINAL_DETAILED_ROUTE_END_ITERATION=8),detailed routing bounded at iteration 8 (5_2_drt.odb written),-1.49 after the tree; -8.11 before and -5.07 after the repair at global routing,-776.5 after the tree; -4592.1 before and -7119.0 after the repair,-3.05 before and -1.67 after the repair at global routing,68 before and 144 after the repair and a new routing,1354 after iteration 8 (router),not measured,not counted,repair 2 h 16 min with 659 buffers and 3 hold buffers for 1361 hold endpoints; detailed routing 87968 46557 44486 8133 4336 3177 2508 1773 1354; antenna rounds not run
+bench-rtl-5,b0a83fb (tests) on the reset state of 710de0b^ and of 710de0b,testbench (RTL),none,none,none,none,none,none,none,the core_reset run with a frame behind the enable write fails on 710de0b^ (2 of 32 shortest resets after the acknowledge answered done) and passes on 710de0b
