@@ -38,7 +38,7 @@ The design is not signed off. The base RTL is frozen at commit 9d9d185 (specific
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
 - Sequence recovery protocol model-checked (`make model`).
-- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185, with the fixes of e4e7339 and 710de0b. All eleven testbench runs pass on the RTL and on route-62's netlists; mutants and coverage meet signoff's bars and run in CI (`.ci/run` passed on 18e59f4 in a clean worktree with an empty HOME, 20 min at 4 threads beside a routing run, and last on fb2c6b6, 17 min). The gate list's entry 0 starts at the base time also after a restart shortly before it, which the ptp run's restart sweep checks (bench-rtl-4). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
+- RTL of every unit at full size with `TREE_DEPTH` 7, frozen at 9d9d185, with the fixes of e4e7339 and 710de0b. All eleven testbench runs pass on the RTL and on route-62's netlists; mutants and coverage meet signoff's bars and run in CI (`.ci/run` passed on 18e59f4 in a clean worktree with an empty HOME, 20 min at 4 threads beside a routing run, and last on fb2c6b6, 17 min). The gate list's entry 0 starts at the base time also after a restart shortly before it, which the ptp run's restart sweep checks (bench-rtl-4), and an access across the shortest core reset is answered with an error also when the reset comes after the core's acknowledge, which the core_reset run checks (bench-rtl-5). A mutant that drops the gate list's switch-time carry into bit 24 of the seconds survived once and is now killed by the ptp run.
 - Global routing of the frozen RTL without overflow (route-45, channel S at 120 um), with the repair at global routing back in the flow (setup -1.97 to -1.49 ns, hold -0.33 to +0.03 ns with global routing parasitics).
 - Layout of the current RTL through GDS without routing, antenna, DRC or LVS violations in a whole sign-off (route-62, before its ECO stage), and the same for the frozen RTL (route-45) and for the base before the freeze (route-36, route-37). route-62 was built by `make signoff` from an empty work folder on a new machine, and its antenna rounds inserted diodes (600, 10 and 2) and routed to no violation each time.
 - Equivalence, gate-level simulation, crossings, IR drop, power, placement, grid, macro and clock checks pass in sign-off on route-62; all but clocks on route-45 and on eco-50.
@@ -59,7 +59,7 @@ Open:
 - Sign-off's port skew at the slow corner rose from 0.268 ns (eco-45) to 0.426 ns (eco-50) against its bar of 0.5 ns (mean arrival 4.212 to 4.377 ns). Both runs routed the clock nets again after the repair, and the cause of the change was not analysed. route-62, before its ECO stage, reads 0.231 ns.
 - The final revision is not routed. Its meters came out far larger than planned: hierarchical synthesis gives the meter bank 8,278 cells and 121,388 um² (grt-final-4), against the estimate of about 2,500 cells, and the final revision places at 48.9 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows. On the base's floorplan global routing overflowed beside the rule banks (1,139 units, grt-final-3). With its macros 60 um apart in their rows (commit 612a36b, the outline and pins unchanged) the tree stage ends at -0.97 ns (TNS -102.6 ns) and global routing at 24 units of overflow in channel T (route-final-3); with 90 um at -1.60 ns and 37 units (grt-final-5). Global routing with overflow skips its repair, and there the clock tree's inner nets, which cross two to four macro rows, put the rule banks' registers at 9.43 ns of clock arrival, so setup stood at -10.33 ns and hold at -4.23 ns. Repairing anyway (commit 2f59293, reverted) took setup to -7.62 ns but its hold repair did not converge. route-final-3's detailed routing (14 threads) went from 79,784 violations after its first iteration to 1,212 after its tenth, and was stopped at landing. The tree's branch buffers had been moved across the rows: the tree builder took the channels' density blockages for hard ones and moved every branch buffer inside the boxes they formed with the macros to their edges, the strips' trees reached over the rows to some 660 registers west and east of them, and the leaf step pulled the trunk off the east channel. Commit 18c4abc gives the final revision (CLOCK_COLUMN_TREES) column trees, takes the blockages out while the tree is built, moves only leaf buffers and copies clock gates whose registers lie in several strips or columns. On route-final-3's placement the latest launch clock among the worst paths at global routing fell from 9.43 to 4.08 ns, and setup and hold before any repair from -10.33 and -4.23 to -4.19 and -1.57 ns (grt-final-8). Global routing still leaves 15 units of overflow under the TopMetal1 strap at x 1,387.5 um in channel T. Commit 2866a01 has the final revision repair anyway and route again from the start (GLOBAL_ROUTE_REPAIR_OVERFLOW), which on the same database ended at -2.45 ns of setup, -0.17 ns of hold and 10 units of overflow (grt-final-9). The worst paths left are the rule stage's first match and the core reset into the meters' charge registers. A clean `make final-layout FINAL_STAGE=grt` at 2866a01 gave exactly grt-final-8's figures through global routing (grt-final-10, stopped in its repair at landing). Detailed routing of grt-final-9's database went from 76,982 violations after its first iteration to 3,821 after its fifth and was stopped at landing (route-final-4), so the final revision is still not routed to the end. route-final-5, the same database routed again from a clean global routing at 10 threads, repeated route-final-4's counts and reached 120 violations after its sixteenth iteration, most of them shorts on Metal2 where channel R meets the west street among the meters' nets, and was stopped at landing, since its last iterations ran on one thread and removed one to eight violations each. route-final-6 (commit e3a616b) stops detailed routing after its iteration 14 so that a database is written: the first detailed routing repeated route-final-5's counts to 129 violations in 3.2 hours, then the antenna check found 398 violations, the repair inserted 649 diodes, and the detailed routing that follows each antenna round started again from 27,368 violations. It fell only to 371 after twelve more iterations, from the ninth on mostly on one thread, and was stopped at landing, again without a database. Antenna repair on the global routes instead stopped in the incremental global routing with GRT-0232 (grt-final-13), and a soft blockage at channel R's west mouth raised the placement's overflow estimate (grt-final-12). Commit c5b3e9d therefore writes a database after the first detailed routing (`make drt`) and runs the antenna rounds from it (`make route`), so that the next run can stop between them without losing the routing. The first meter patch's run (route-final-2, commit 50e3b4f) had converged once and then looped on antenna repair. route-final-7, the final revision of the current RTL from an empty work folder, came out worse through global routing than grt-final-11 (-5.07 ns of setup, -1.67 ns of hold and 144 units of overflow after the repair and a new routing), for a cause not analysed. Its detailed routing, bounded at iteration 8, went from 87,968 to 1,354 violations and wrote the final revision's first routed database (5_2_drt.odb); its antenna rounds, fill and GDS have not run.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
-- The core's reset state is held for nine cycles past the reset (710de0b) so that the ring node captures it with margin, but no test at the ports has shown the shorter hold to fail: in zero-delay simulation the stale request or the cut acknowledge answered every access with error (bench-rtl-4).
+- The core's reset state is held for nine cycles past the reset (710de0b). The core_reset run fails with the old hold of three cycles when a frame for another node follows an enable write and the shortest reset comes after the acknowledge, at a 41.2 ns ring clock (bench-rtl-5), but only at one phase in sixteen, and it passes with a hold of seven cycles in all (47 ns) as well: the margin beyond one ring period rests on the synchronizer's timing, which zero-delay simulation does not show.
 - The gate list restart sweep places a restart at the ports only within two edges, so a restart one edge before the base, which held GATE_RESYNC_STATE for about 600 cycles before the fix, is not caught for certain. The testbench's model expects entry 0 from the base for a time step that lands one to three samples before it, where the specification places such a restart at the sample that detects the step, at or past the base; no run makes such a step.
 - The testbench checks the ring node's answer at 24 ring_clk cycles to the returned frame's first word, looser than the interface's bound of 14 to its last word.
 - The gate list holds its stepper for three cycles at any change of time other than a small advance. A fault that made it hold at every normal second rollover as well would not be seen by the testbench, which accepts the gate states of any of the last four cycles.
