@@ -96,9 +96,13 @@ route: drt
 	  $(ORFS) $(DRT_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_route.tcl RUN_LOG_NAME_STEM=5_2_route; \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(DRT_SETTINGS))
 
+# ECO_ANTENNA repairs the antenna violations that the rounds left, on the filled database
+# (flow/antenna_eco.tcl); the ECO stage sets it for its own routing
+ECO_ANTENNA ?=
 final: route
-	$(call run_stage,final,route,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
-	  $(ORFS) do-finish do-gds)
+	$(call run_stage,final,route,$(FINAL_INPUTS) $(if $(ECO_ANTENNA),flow/antenna_eco.tcl flow/detail_route_args.tcl),$(RESULTS)/6_final.gds,\
+	  $(if $(ECO_ANTENNA),$(ORFS) $(DRT_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_eco.tcl RUN_LOG_NAME_STEM=5_5_antenna_eco;) \
+	  $(ORFS) do-finish do-gds,$(if $(ECO_ANTENNA),ECO_ANTENNA=$(ECO_ANTENNA) $(DRT_SETTINGS)))
 
 # Slew, capacitance, setup and hold repair on the routed database, on sign-off's parasitics of
 # it. The repaired placement is routed again in a work folder of its own (ECO_WORK), which
@@ -139,7 +143,7 @@ eco: final
 	  fi; \
 	  cp $(STAMPS)/eco.sha $(ECO_WORK)/stamps/source.sha; \
 	fi
-	$(MAKE) final WORK=$(ECO_WORK)
+	$(MAKE) final WORK=$(ECO_WORK) ECO_ANTENNA=1
 
 # the final revision's layout, from the sources that final-src writes, in a work folder of its own
 FINAL_WORK ?= build/final_flow
