@@ -35,7 +35,8 @@ namespace eval floorplan {
   # crowd the channels, and global routing overflowed where the nets between channels R and
   # T cross the rows of rule banks 0 and 1 and of level 2, over the macros, where Metal2 and
   # Metal4 have no tracks (run grt-final-3).
-  variable macro_spacing [expr {[info exists ::env(MACRO_ROW_SPACING)] ? $::env(MACRO_ROW_SPACING) : 30.0}]
+  variable base_macro_spacing 30.0
+  variable macro_spacing [expr {[info exists ::env(MACRO_ROW_SPACING)] ? $::env(MACRO_ROW_SPACING) : $base_macro_spacing}]
   # Rows below the top one start this far from the west edge. The east channel alone could
   # not take the signals that cross the rows, and those near the west end routed over the
   # macros instead (runs grt-2 and grt-3). The top row has nothing to cross and stays flush.
@@ -229,10 +230,14 @@ namespace eval floorplan {
   }
 
   # distance of a row's east end from the core's west edge, macros placed as macro_place.tcl does
-  proc row_east {row} {
+  # or, with spacing given, that far apart
+  proc row_east {row {spacing ""}} {
     variable rows
     variable macro_spacing
     variable site_width
+    if {$spacing eq ""} {
+      set spacing $macro_spacing
+    }
     set x [row_west $row]
     foreach {name orient roles below} $rows {
       if {$name != $row} {
@@ -240,7 +245,7 @@ namespace eval floorplan {
       }
       foreach role $roles {
         set east [expr {$x + [lindex [lef_size [master_of $role]] 0]}]
-        set x [snap [expr {$east + $macro_spacing}] $site_width ceil]
+        set x [snap [expr {$east + $spacing}] $site_width ceil]
       }
       return $east
     }

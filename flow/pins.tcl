@@ -84,9 +84,12 @@ if {[llength $missing] || [llength $unknown] || [llength $repeated]} {
 # window spans in um along the edge: the whole south edge, or the west end of a channel or the band
 lassign $floorplan::core core_llx core_lly core_urx core_ury
 set spans [dict create {south core} [list [expr {$core_llx + $pins::corner_clearance}] [expr {$core_urx - $pins::corner_clearance}]]]
-# the south edge east of the lowest row, below the street that the rows leave at their east ends
+# The south edge east of the lowest row, below the street that the rows leave at their east ends.
+# The row's end is taken with the base's macro spacing, so that the final revision, whose macros
+# stand further apart, keeps every pin where the base has it.
 set lowest_row [lindex $floorplan::rows end-3]
-dict set spans {south east} [list [expr {$core_llx + [floorplan::row_east $lowest_row] + $pins::row_clearance}] \
+set lowest_row_east [floorplan::row_east $lowest_row $floorplan::base_macro_spacing]
+dict set spans {south east} [list [expr {$core_llx + $lowest_row_east + $pins::row_clearance}] \
   [expr {$core_urx - $pins::corner_clearance}]]
 dict for {channel span} $floorplan::channels {
   lassign $span low high
