@@ -97,6 +97,6 @@ grt-final-13,61c7cd3 scratch session on grt-final-11's database: global routing 
 route-final-6,e3a616b (final revision; make final-layout FINAL_STAGE=final on grt-final-11; detailed routing bounded at iteration 14; 11 threads),detailed routing after the first antenna round (stopped at landing in its iteration 13),-2.45 at global routing,-1041.17 at global routing,-0.17 at global routing,10,129 after the first detailed routing; 371 after iteration 12 of the routing that follows the antenna repair,not measured,not counted,first detailed routing equal to route-final-5 (3.2 h); 398 antenna violations and 649 diodes; the routing that follows restarted at 27368 violations; no database written
 bench-rtl-4,65cb314 (tests) on the RTL of 27645f4 and of 710de0b,testbench (RTL),none,none,none,none,none,none,none,the ptp run's gate list restart sweep fails on 27645f4 (bases 11 to 16 edges after the restart write) and passes on 710de0b; the shortest core reset at a 41.2 ns ring clock answers 32 of 32 with error on both; mutants and coverage pass for both revisions
 route-62,710de0b RTL with the flow of 27645f4 (same stage inputs as fb2c6b6; make signoff in an empty work folder; 8 threads),GDS and whole sign-off before the ECO stage (SIGNOFF FAIL: 25 passed; open slack electrical; clocks fails only on its unused pending row; record against eco-50's figures; then with --record and that row removed SIGNOFF OPEN: 27 passed),-2.071 (signoff slow func); -1.34 after the tree; -6.48 before and -2.30 after the repair at global routing; -1.73 final report,-449.9 (signoff); -388.0 after the tree; -811.2 after the repair at global routing,-0.037 (signoff fast); -0.007 (signoff slow),0,0 (router); signoff routing lvs drc antenna pass,937564 (signoff cell_area_um2),41725 (signoff synth_cells),detailed routing 52312 to 0 in 17 iterations (71.5 min); antenna 275 nets and 600 diodes then 8 and 10 then 2 and 2; utilization 48.8 %; 230 slew and 17 capacitance misses; register clock slew met
-eco-62,the ECO stage of make signoff on route-62,ECO detailed routing (stopped after its second iteration at 26096 violations to free the cores for route-final-7),-2.07 before and -1.26 after the repair (sign-off parasitics; the new nets on a placement estimate),-449.9 before; -367.7 after the repair,-0.05 before; +0.05 after the repair,not reported,not routed to the end,not measured,not counted,179 buffers for slew fanout and capacitance; 126 buffers and 282 resized for 983 setup endpoints; 71 hold buffers; 48217 nets routed again
-route-final-7,710de0b RTL with the meter patches (stage inputs as fb2c6b6; make final-layout FINAL_STAGE=drt in an empty work folder; 7 threads; detailed routing restarted with FINAL_DETAILED_ROUTE_END_ITERATION=8),detailed routing bounded at iteration 8 (5_2_drt.odb written),-1.49 after the tree; -8.11 before and -5.07 after the repair at global routing,-776.5 after the tree; -4592.1 before and -7119.0 after the repair,-3.05 before and -1.67 after the repair at global routing,68 before and 144 after the repair and a new routing,1354 after iteration 8 (router),not measured,not counted,repair 2 h 16 min with 659 buffers and 3 hold buffers for 1361 hold endpoints; detailed routing 87968 46557 44486 8133 4336 3177 2508 1773 1354; antenna rounds not run
+eco-62,the ECO stage of make signoff on route-62 (stopped in detailed routing; taken up at 1fbfd9a and at af251fa with the antenna step; 8 threads),GDS and whole sign-off (SIGNOFF OPEN: 26 passed in the work tree; open slack electrical),-1.754 (signoff slow func); -2.07 before and -1.26 after the repair on sign-off parasitics (placement estimate); -1.98 after the repair at global routing,-384.4 (signoff); -709.3 after the repair at global routing,+0.004 (signoff fast); +0.059 (signoff slow),0,0 (router); signoff routing lvs drc antenna pass,950294 (signoff cell_area_um2),41725 (signoff synth_cells),repair 179 buffers for slew fanout and capacitance and 126 buffers and 282 resized for setup and 71 hold buffers; 48217 nets routed again; detailed routing 53132 to 0 in 17 iterations (64 min); antenna rounds left 1 net (225.9 against 200) which the antenna step repaired in one round; 20 slew and 4 capacitance misses
+route-final-7,710de0b RTL with the meter patches (stage inputs as fb2c6b6; make final-layout FINAL_STAGE=drt in an empty work folder; 7 threads; detailed routing restarted with FINAL_DETAILED_ROUTE_END_ITERATION=8; antenna rounds fill and GDS at 1fbfd9a with the same bound; 6 threads),GDS and whole sign-off (SIGNOFF FAIL: 6 passed; 17 failed only on their unused pending rows; open frozen routing drc lvs slack electrical),-5.057 (signoff slow func); -1.49 after the tree; -8.11 before and -5.07 after the repair at global routing,-6462 (signoff); -776.5 after the tree; -4592.1 before and -7119.0 after the repair,-0.776 (signoff typ); -0.730 (signoff fast); -3.05 before and -1.67 after the repair at global routing,68 before and 144 after the repair and a new routing,1354 after iteration 8 and 2860 after four antenna rounds (router); signoff 540 routing rule violations and 161 shorts; 100 DRC; 58 LVS shorts,1181456 (check-place; 61.5 %),51081 (signoff synth_cells),387 south-edge pins moved against the base (fixed in 51df1fd); detailed routing 87968 46557 44486 8133 4336 3177 2508 1773 1354; antenna rounds 317 11 7 1 nets with 612 22 11 1 diodes; probe on the global placement 3792 against 3403 for route-final-5
 bench-rtl-5,b0a83fb (tests) on the reset state of 710de0b^ and of 710de0b,testbench (RTL),none,none,none,none,none,none,none,the core_reset run with a frame behind the enable write fails on 710de0b^ (2 of 32 shortest resets after the acknowledge answered done) and passes on 710de0b
