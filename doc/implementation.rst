@@ -222,7 +222,7 @@ The header and the configuration port's traffic pass every row from the band up 
 
 The plan put the rule banks in row 7 and the three tree levels in row 3, between channels S and T. Beside that row passed all traffic between channel T and channels S and R and between the band and channel S, about 560 signals (estimate) that needed about 270 um. In run grt-2 (die 2,000.0 x 1,429.1 um) the row left 150 um, and the congestion report of global routing held 100,385 units of overflow, 92 % of it on tiles of zero capacity over the macro rows and 74,502 of it vertical. The rows were reordered after that run. Whether the new order routes is recorded in the run records.
 
-The south edge carries 389 signal pins. They stand east of the lowest macro row, from 1,608 to 2,137 um, one every 1.36 um (2.8 Metal2 tracks), below the street that the rows leave at their east ends. Spread over the whole edge, they put the port registers below the macros, and the key, the time and the verdict crossed the rows straight over the macros. With the pins in the east window the nets across the macro rows fell from 471, 502 and 574 to 373, 365 and 457 (the row pairs from south to north), global routing's overflow after five iterations from 17,729 to 11,456, and setup after the tree from -0.92 to -0.84 ns (runs grt-16 and grt-21). The west edge carries 56. The macros are flush with the west edge, so the west pins must lie where the band or a channel meets it. The band's window holds the 36 ring pins and 8 scan pins, 4.56 um apart (10 to 11 Metal3 tracks) since channel S took 15 um of the band (run route-45). Channel T holds ``scan_en``, ``test_mode`` and three scan chains' pins, and channels S and R one chain's pins each.
+The south edge carries 389 signal pins. They stand east of the lowest macro row, from 1,608 to 2,137 um, one every 1.36 um (2.8 Metal2 tracks), below the street that the rows leave at their east ends. The window's west end is taken from the row's end at the base's macro spacing, so the final revision, whose row is 30 um longer, has the same pins (route-final-7 had them moved by up to 30 um). Spread over the whole edge, they put the port registers below the macros, and the key, the time and the verdict crossed the rows straight over the macros. With the pins in the east window the nets across the macro rows fell from 471, 502 and 574 to 373, 365 and 457 (the row pairs from south to north), global routing's overflow after five iterations from 17,729 to 11,456, and setup after the tree from -0.92 to -0.84 ns (runs grt-16 and grt-21). The west edge carries 56. The macros are flush with the west edge, so the west pins must lie where the band or a channel meets it. The band's window holds the 36 ring pins and 8 scan pins, 4.56 um apart (10 to 11 Metal3 tracks) since channel S took 15 um of the band (run route-45). Channel T holds ``scan_en``, ``test_mode`` and three scan chains' pins, and channels S and R one chain's pins each.
 
 Macro timing
 ============
