@@ -1,0 +1,28 @@
+route-final-8: the final revision with the base's pins, through the clock tree
+==============================================================================
+
+route-final-8 is ``make final-layout FINAL_STAGE=grt NUM_CORES=8`` at commit 51df1fd, the first layout of the final revision whose south-edge pins are placed from the base's row plan. The floorplan stage was run in a scratch folder with the synthesis results of route-final-7 (unchanged inputs) and copied in. The run was stopped in the repair at global routing, at landing.
+
+.. image:: route-final-8.png
+
+The picture is the database after the clock tree, which shows the macro rows 60 um apart (the standard cells are not drawn and the view is offset from the die).
+
+The floorplan's signal pins are the base's, pin for pin, and the base's floorplan database is byte for byte the one of route-62 (both compared in a scratch run of the floorplan stage). The global routing probe (five rounds, no layer adjustment) on the global placement reads 3,701 units of overflow, against 3,792 for route-final-7 and 3,403 for route-final-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-final-7 (pins moved)
+     - route-final-8 (base's pins)
+   * - after the tree: setup, TNS, hold (flow)
+     - -1.49 ns, -776.5 ns, +0.03 ns
+     - -1.51 ns, -649.2 ns, +0.03 ns
+   * - global routing before its repair: setup, TNS, hold
+     - -8.11 ns, -4,592.1 ns, -3.05 ns
+     - -6.66 ns, -3,435.5 ns, -1.61 ns
+   * - global routing overflow before the repair
+     - 68 units
+     - 76 units
+
+The placement with the base's pins is as hard to route as route-final-7's, and both are well behind grt-final-11 (-0.907 ns after the tree, 15 units before the repair), which had the frozen RTL. The repair at global routing was stopped at landing, so there is no routed database of this run. Where the overflow sits and why the current RTL places worse than the frozen one were not analysed.
