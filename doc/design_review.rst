@@ -25,7 +25,7 @@ First review
      - A ring write to rule bank 2, word 0x80, waits for the bank's maintenance phase. ``ring_rst_n`` falls and clears the crossing's holding registers while the core's synchronized request is still high, so the maintenance edge writes a mix of address and data. A zero rule of prefix length 0 then matches every key. In the mirror case a core reset during a ring read returns zero with status done.
      - Serious
      - The crossing's holding registers have no reset and load only while their own request or acknowledge is low. The core copies the request into its own register at the synchronized edge. The ring node answers with error any access during which the core was in reset (Chabazite-CLS specification, section Configuration).
-     - ring_reset, core_reset
+     - ring_reset, core_reset (also the shortest core reset at a 41.2 ns ring clock after the core has acknowledged, which fails with a reset state of six cycles; run bench-rtl-5)
    * - R3
      - The first header after power-up walks unwritten tree, leaf and rule words, and a short random prefix forwards the frame. After a core reset alone the tables survive but ``WEEK_OFFSET`` and ``DEFAULT_ACTION`` return to their reset values.
      - Serious
