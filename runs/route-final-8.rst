@@ -25,4 +25,4 @@ The floorplan's signal pins are the base's, pin for pin, and the base's floorpla
      - 68 units
      - 76 units
 
-The placement with the base's pins is as hard to route as route-final-7's, and both are well behind grt-final-11 (-0.907 ns after the tree, 15 units before the repair), which had the frozen RTL. The repair at global routing was stopped at landing, so there is no routed database of this run. Where the overflow sits and why the current RTL places worse than the frozen one were not analysed.
+The placement with the base's pins is as hard to route as route-final-7's, and both are well behind grt-final-11 (-0.907 ns after the tree, 15 units before the repair), which had the frozen RTL. The repair at global routing was stopped at landing, so there is no routed database of this run. Of the 76 units left before the repair, 46 lie where channel R meets the west street (x 0 to 200 um, y 800 to 1,000 um), the hot spot of the meters' nets in route-final-5's detailed routing too, 18 in channel R's middle (x 800 to 1,000 um) and the rest in channel R further east and in the east channel (final congestion report of the global routing). Why the current RTL places worse than the frozen one was not analysed.
