@@ -7,7 +7,7 @@ route-final-8 is ``make final-layout FINAL_STAGE=grt NUM_CORES=8`` at commit 51d
 
 The picture is the database after the clock tree, which shows the macro rows 60 um apart (the standard cells are not drawn and the view is offset from the die).
 
-The floorplan's signal pins are the base's, pin for pin, and the base's floorplan database is byte for byte the one of route-62 (both compared in a scratch run of the floorplan stage). The global routing probe (five rounds, no layer adjustment) on the global placement reads 3,701 units of overflow, against 3,792 for route-final-7 and 3,403 for route-final-5.
+The floorplan's signal pins are the base's, pin for pin, and the base's floorplan database is byte for byte the one of route-62 (both compared in a scratch run of the floorplan stage). check-place on the global placement passes the pin targets (order, edges, layers) and reads 50.0 % utilization before the clock tree (960,349 um² of cells), against 48.9 to 49.4 % in earlier runs of the final revision. The global routing probe (five rounds, no layer adjustment) on the global placement reads 3,701 units of overflow, against 3,792 for route-final-7 and 3,403 for route-final-5.
 
 .. list-table::
    :header-rows: 1
