@@ -25,4 +25,7 @@ The floorplan's signal pins are the base's, pin for pin, and the base's floorpla
      - 68 units
      - 76 units
 
-The placement with the base's pins is as hard to route as route-final-7's, and both are well behind grt-final-11 (-0.907 ns after the tree, 15 units before the repair), which had the frozen RTL. The repair at global routing was stopped at landing, so there is no routed database of this run. Of the 76 units left before the repair, 46 lie where channel R meets the west street (x 0 to 200 um, y 800 to 1,000 um), the hot spot of the meters' nets in route-final-5's detailed routing too, 18 in channel R's middle (x 800 to 1,000 um) and the rest in channel R further east and in the east channel (final congestion report of the global routing). Why the current RTL places worse than the frozen one was not analysed.
+The placement with the base's pins is as hard to route as route-final-7's, and both are well behind grt-final-11 (-0.907 ns after the tree, 15 units before the repair), which had the frozen RTL. The repair at global routing was stopped at landing, so there is no routed database of this run. Of the 76 units left before the repair, 46 lie where channel R meets the west street (x 0 to 200 um, y 800 to 1,000 um), the hot spot of the meters' nets in route-final-5's detailed routing too, 18 in channel R's middle (x 800 to 1,000 um) and the rest in channel R further east and in the east channel (final congestion report of the global routing). The frozen RTL through global placement (grt-final-14)
+-----------------------------------------------------
+
+grt-final-14 is ``make final-layout FINAL_STAGE=place NUM_CORES=12`` at commit 27645f4, the frozen RTL with the meter patches, in an empty work folder. Yosys counts 51,636 cells (the current RTL 51,097). The probe on its global placement reads 3,403 units, exactly route-final-5's figure, so that placement is rebuilt from the committed files, and the worse placements of route-final-7 and route-final-8 (3,792 and 3,701) come with the RTL of e4e7339 and 710de0b. Whether the changed gate list logic itself stands in the congested places, or the changed netlist only moves the placer onto another solution, was not analysed.

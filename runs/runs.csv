@@ -101,3 +101,4 @@ eco-62,the ECO stage of make signoff on route-62 (stopped in detailed routing; t
 route-final-7,710de0b RTL with the meter patches (stage inputs as fb2c6b6; make final-layout FINAL_STAGE=drt in an empty work folder; 7 threads; detailed routing restarted with FINAL_DETAILED_ROUTE_END_ITERATION=8; antenna rounds fill and GDS at 1fbfd9a with the same bound; 6 threads),GDS and whole sign-off (SIGNOFF FAIL: 6 passed; 17 failed only on their unused pending rows; open frozen routing drc lvs slack electrical),-5.057 (signoff slow func); -1.49 after the tree; -8.11 before and -5.07 after the repair at global routing,-6462 (signoff); -776.5 after the tree; -4592.1 before and -7119.0 after the repair,-0.776 (signoff typ); -0.730 (signoff fast); -3.05 before and -1.67 after the repair at global routing,68 before and 144 after the repair and a new routing,1354 after iteration 8 and 2860 after four antenna rounds (router); signoff 540 routing rule violations and 161 shorts; 100 DRC; 58 LVS shorts,1181456 (check-place; 61.5 %),51081 (signoff synth_cells),387 south-edge pins moved against the base (fixed in 51df1fd); detailed routing 87968 46557 44486 8133 4336 3177 2508 1773 1354; antenna rounds 317 11 7 1 nets with 612 22 11 1 diodes; probe on the global placement 3792 against 3403 for route-final-5
 bench-rtl-5,b0a83fb (tests) on the reset state of 710de0b^ and of 710de0b,testbench (RTL),none,none,none,none,none,none,none,the core_reset run with a frame behind the enable write fails on 710de0b^ (2 of 32 shortest resets after the acknowledge answered done) and passes on 710de0b
 route-final-8,51df1fd (final revision with the base's pins; make final-layout FINAL_STAGE=grt; floorplan from a scratch run; 8 threads),global routing repair (stopped at landing),-1.51 after the tree; -6.66 at global routing before the repair,-649.2 after the tree; -3435.5 before the repair,+0.03 after the tree; -1.61 before the repair,76 before the repair,not routed,not measured,not counted,signal pins equal to the base's; probe on the global placement 3701 (route-final-7 3792; route-final-5 3403)
+grt-final-14,27645f4 (frozen RTL with the meter patches; make final-layout FINAL_STAGE=place in an empty work folder; 12 threads),global placement,not timed,not timed,not timed,probe 3403 (equal to route-final-5's placement),not routed,not measured,51636 (yosys),the global placement of the frozen RTL is rebuilt from the committed files; the current RTL's placements read 3792 and 3701

@@ -8,7 +8,7 @@ The picture is the final database of run eco-62, the current RTL after its ECO s
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. grt-final-11 and route-final-5 are `make final-layout` at 7e03fd2 through global routing and into detailed routing (the later commits leave the final revision's stamps as they are). route-final-6 is `make final-layout` at e3a616b with detailed routing stopped after its iteration 14, grt-final-12 a trial of a soft blockage at channel R's west mouth through global placement, grt-final-13 a trial of antenna repair on the final revision's global routes, and grt-61 `make grt` of the base at 636b6cc with the repair despite overflow. grt-53 to grt-58 and grt-60 place the base with its key copies beside their compares (grt-57 is `make grt` at commits 6c28e27 and eec36dc), and grt-59 is `make grt` of the base at 9facb92. Commits e4e7339 and 710de0b changed the RTL under the freeze (the gate list's restart before its base time and the core's reset state seen by the ring node; run bench-rtl-4). route-62 is `make signoff` of that RTL in an empty work folder, with the flow of 27645f4, which commit fb2c6b6 also holds: the figures marked route-62 sign-off are from a whole `signoff run --record` of its routed database before the ECO stage (SIGNOFF OPEN, 27 groups passed), which runs/signoff.csv holds, and eco-62, its ECO stage, was stopped in detailed routing. eco-62, the ECO stage of that `make signoff`, was taken up again at commits 1fbfd9a and af251fa (the latter adds an antenna step to the ECO stage) and ran to its end: the figures marked eco-62 sign-off are from a whole `signoff run --record` of its layout at af251fa (SIGNOFF OPEN, 27 groups passed), which runs/signoff.csv now holds. route-final-7 is `make final-layout` of the same RTL with detailed routing bounded at iteration 8, taken through its antenna rounds to GDS and a whole sign-off at 1fbfd9a. Commit 51df1fd changes the pin placement script so that the final revision keeps the base's pins; it leaves the base's floorplan database byte for byte as it was, but its stamps differ, so `make signoff` at 51df1fd or later reruns the base from the floorplan stage, and eco-62's figures are those of af251fa. route-final-8 is `make final-layout FINAL_STAGE=grt` at 51df1fd, the final revision with the base's pins, stopped in its repair at global routing. bench-rtl-5 is the failing test of the reset state fix. The run records are in runs/, with the table of all runs in runs/runs.csv and the last recorded whole sign-off's figures (eco-62) in runs/signoff.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. grt-final-11 and route-final-5 are `make final-layout` at 7e03fd2 through global routing and into detailed routing (the later commits leave the final revision's stamps as they are). route-final-6 is `make final-layout` at e3a616b with detailed routing stopped after its iteration 14, grt-final-12 a trial of a soft blockage at channel R's west mouth through global placement, grt-final-13 a trial of antenna repair on the final revision's global routes, and grt-61 `make grt` of the base at 636b6cc with the repair despite overflow. grt-53 to grt-58 and grt-60 place the base with its key copies beside their compares (grt-57 is `make grt` at commits 6c28e27 and eec36dc), and grt-59 is `make grt` of the base at 9facb92. Commits e4e7339 and 710de0b changed the RTL under the freeze (the gate list's restart before its base time and the core's reset state seen by the ring node; run bench-rtl-4). route-62 is `make signoff` of that RTL in an empty work folder, with the flow of 27645f4, which commit fb2c6b6 also holds: the figures marked route-62 sign-off are from a whole `signoff run --record` of its routed database before the ECO stage (SIGNOFF OPEN, 27 groups passed), which runs/signoff.csv holds, and eco-62, its ECO stage, was stopped in detailed routing. eco-62, the ECO stage of that `make signoff`, was taken up again at commits 1fbfd9a and af251fa (the latter adds an antenna step to the ECO stage) and ran to its end: the figures marked eco-62 sign-off are from a whole `signoff run --record` of its layout at af251fa (SIGNOFF OPEN, 27 groups passed), which runs/signoff.csv now holds. route-final-7 is `make final-layout` of the same RTL with detailed routing bounded at iteration 8, taken through its antenna rounds to GDS and a whole sign-off at 1fbfd9a. Commit 51df1fd changes the pin placement script so that the final revision keeps the base's pins; it leaves the base's floorplan database byte for byte as it was, but its stamps differ, so `make signoff` at 51df1fd or later reruns the base from the floorplan stage, and eco-62's figures are those of af251fa. route-final-8 is `make final-layout FINAL_STAGE=grt` at 51df1fd, the final revision with the base's pins, stopped in its repair at global routing. grt-final-14 places the final revision of the frozen RTL again at 27645f4. bench-rtl-5 is the failing test of the reset state fix. The run records are in runs/, with the table of all runs in runs/runs.csv and the last recorded whole sign-off's figures (eco-62) in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Open:
 - The reset bypass's driver, a sg13g2_nand2_1 on 0.49 pF, is the worst slew in every routed run (4.6 ns; 5.04 ns in route-62 before its ECO stage; 3.33 ns at _66037_/A after it in eco-62, where place26945 drives 516.6 fF, and a stream-state SRAM's read data output drives 70.5 fF against 64 fF). repair_design never saw it while the SDC held test_mode constant; the ECO stage of commit 1ea862b repairs with test_mode free and buffered it in eco-51, which was not routed.
 - signoff/chabazite.toml reads the ECO stage's layout (build/flow_eco). `make signoff` ran to its end at af251fa on route-62's work folder (eco-62). Commit 51df1fd changes flow/pins.tcl and flow/floorplan.tcl, which gives the same base floorplan database but new stamps, so at 51df1fd and later `make signoff` reruns the base from the floorplan stage; that run has not been made.
 - Sign-off's port skew at the slow corner rose from 0.268 ns (eco-45) to 0.426 ns (eco-50) against its bar of 0.5 ns (mean arrival 4.212 to 4.377 ns). Both runs routed the clock nets again after the repair, and the cause of the change was not analysed. route-62, before its ECO stage, reads 0.231 ns, and eco-62 after it 0.241 ns.
-- The final revision is not signed off and has no layout with the base's pins. Its meters came out far larger than planned: hierarchical synthesis gives the meter bank 8,278 cells and 121,388 um² (grt-final-4), against the estimate of about 2,500 cells, and the final revision places at 48.9 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows. On the base's floorplan global routing overflowed beside the rule banks (1,139 units, grt-final-3). With its macros 60 um apart in their rows (commit 612a36b, the outline and pins unchanged) the tree stage ends at -0.97 ns (TNS -102.6 ns) and global routing at 24 units of overflow in channel T (route-final-3); with 90 um at -1.60 ns and 37 units (grt-final-5). Global routing with overflow skips its repair, and there the clock tree's inner nets, which cross two to four macro rows, put the rule banks' registers at 9.43 ns of clock arrival, so setup stood at -10.33 ns and hold at -4.23 ns. Repairing anyway (commit 2f59293, reverted) took setup to -7.62 ns but its hold repair did not converge. route-final-3's detailed routing (14 threads) went from 79,784 violations after its first iteration to 1,212 after its tenth, and was stopped at landing. The tree's branch buffers had been moved across the rows: the tree builder took the channels' density blockages for hard ones and moved every branch buffer inside the boxes they formed with the macros to their edges, the strips' trees reached over the rows to some 660 registers west and east of them, and the leaf step pulled the trunk off the east channel. Commit 18c4abc gives the final revision (CLOCK_COLUMN_TREES) column trees, takes the blockages out while the tree is built, moves only leaf buffers and copies clock gates whose registers lie in several strips or columns. On route-final-3's placement the latest launch clock among the worst paths at global routing fell from 9.43 to 4.08 ns, and setup and hold before any repair from -10.33 and -4.23 to -4.19 and -1.57 ns (grt-final-8). Global routing still leaves 15 units of overflow under the TopMetal1 strap at x 1,387.5 um in channel T. Commit 2866a01 has the final revision repair anyway and route again from the start (GLOBAL_ROUTE_REPAIR_OVERFLOW), which on the same database ended at -2.45 ns of setup, -0.17 ns of hold and 10 units of overflow (grt-final-9). The worst paths left are the rule stage's first match and the core reset into the meters' charge registers. A clean `make final-layout FINAL_STAGE=grt` at 2866a01 gave exactly grt-final-8's figures through global routing (grt-final-10, stopped in its repair at landing). Detailed routing of grt-final-9's database went from 76,982 violations after its first iteration to 3,821 after its fifth and was stopped at landing (route-final-4), so the final revision is still not routed to the end. route-final-5, the same database routed again from a clean global routing at 10 threads, repeated route-final-4's counts and reached 120 violations after its sixteenth iteration, most of them shorts on Metal2 where channel R meets the west street among the meters' nets, and was stopped at landing, since its last iterations ran on one thread and removed one to eight violations each. route-final-6 (commit e3a616b) stops detailed routing after its iteration 14 so that a database is written: the first detailed routing repeated route-final-5's counts to 129 violations in 3.2 hours, then the antenna check found 398 violations, the repair inserted 649 diodes, and the detailed routing that follows each antenna round started again from 27,368 violations. It fell only to 371 after twelve more iterations, from the ninth on mostly on one thread, and was stopped at landing, again without a database. Antenna repair on the global routes instead stopped in the incremental global routing with GRT-0232 (grt-final-13), and a soft blockage at channel R's west mouth raised the placement's overflow estimate (grt-final-12). Commit c5b3e9d therefore writes a database after the first detailed routing (`make drt`) and runs the antenna rounds from it (`make route`), so that the next run can stop between them without losing the routing. The first meter patch's run (route-final-2, commit 50e3b4f) had converged once and then looped on antenna repair. route-final-7, the final revision of the current RTL from an empty work folder, came out worse through global routing than grt-final-11 (-5.07 ns of setup, -1.67 ns of hold and 144 units of overflow after the repair and a new routing), for a cause not analysed. Its detailed routing, bounded at iteration 8, went from 87,968 to 1,354 violations and wrote the final revision's first routed database (5_2_drt.odb). Its four antenna rounds each began with more violations than the last had ended with (2,860 at the end), and fill and GDS followed. Its whole sign-off passed equivalence, gate-level simulation, crossings, IR drop, power, grid, macros, placement, antennas and clocks, with routing (540 rule violations, 161 shorts), DRC (100), LVS (58 shorts), setup (-5.057 ns, TNS -6,462 ns), hold (-0.776 ns), slew and capacitance (745 and 26) and utilization (61.5 %) open; no ECO stage was run. Its frozen group found 387 of the 389 south-edge pins moved by up to 30 um against the base's, because flow/pins.tcl began the east window at the lowest macro row's end, which the final revision's wider macro spacing moves; commit 51df1fd places the pins from the base's row plan, and the final revision's floorplan then has the base's signal pins exactly. With them (route-final-8) the tree stage ends at -1.51 ns and global routing before its repair at 76 units of overflow and -6.66 ns, about as route-final-7; that run was stopped in the repair at landing. The global routing probe on route-final-7's global placement reads 3,792 units against 3,403 for route-final-5's, so the current RTL's placement is less routable from the start.
+- The final revision is not signed off and has no layout with the base's pins. Its meters came out far larger than planned: hierarchical synthesis gives the meter bank 8,278 cells and 121,388 um² (grt-final-4), against the estimate of about 2,500 cells, and the final revision places at 48.9 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows. On the base's floorplan global routing overflowed beside the rule banks (1,139 units, grt-final-3). With its macros 60 um apart in their rows (commit 612a36b, the outline and pins unchanged) the tree stage ends at -0.97 ns (TNS -102.6 ns) and global routing at 24 units of overflow in channel T (route-final-3); with 90 um at -1.60 ns and 37 units (grt-final-5). Global routing with overflow skips its repair, and there the clock tree's inner nets, which cross two to four macro rows, put the rule banks' registers at 9.43 ns of clock arrival, so setup stood at -10.33 ns and hold at -4.23 ns. Repairing anyway (commit 2f59293, reverted) took setup to -7.62 ns but its hold repair did not converge. route-final-3's detailed routing (14 threads) went from 79,784 violations after its first iteration to 1,212 after its tenth, and was stopped at landing. The tree's branch buffers had been moved across the rows: the tree builder took the channels' density blockages for hard ones and moved every branch buffer inside the boxes they formed with the macros to their edges, the strips' trees reached over the rows to some 660 registers west and east of them, and the leaf step pulled the trunk off the east channel. Commit 18c4abc gives the final revision (CLOCK_COLUMN_TREES) column trees, takes the blockages out while the tree is built, moves only leaf buffers and copies clock gates whose registers lie in several strips or columns. On route-final-3's placement the latest launch clock among the worst paths at global routing fell from 9.43 to 4.08 ns, and setup and hold before any repair from -10.33 and -4.23 to -4.19 and -1.57 ns (grt-final-8). Global routing still leaves 15 units of overflow under the TopMetal1 strap at x 1,387.5 um in channel T. Commit 2866a01 has the final revision repair anyway and route again from the start (GLOBAL_ROUTE_REPAIR_OVERFLOW), which on the same database ended at -2.45 ns of setup, -0.17 ns of hold and 10 units of overflow (grt-final-9). The worst paths left are the rule stage's first match and the core reset into the meters' charge registers. A clean `make final-layout FINAL_STAGE=grt` at 2866a01 gave exactly grt-final-8's figures through global routing (grt-final-10, stopped in its repair at landing). Detailed routing of grt-final-9's database went from 76,982 violations after its first iteration to 3,821 after its fifth and was stopped at landing (route-final-4), so the final revision is still not routed to the end. route-final-5, the same database routed again from a clean global routing at 10 threads, repeated route-final-4's counts and reached 120 violations after its sixteenth iteration, most of them shorts on Metal2 where channel R meets the west street among the meters' nets, and was stopped at landing, since its last iterations ran on one thread and removed one to eight violations each. route-final-6 (commit e3a616b) stops detailed routing after its iteration 14 so that a database is written: the first detailed routing repeated route-final-5's counts to 129 violations in 3.2 hours, then the antenna check found 398 violations, the repair inserted 649 diodes, and the detailed routing that follows each antenna round started again from 27,368 violations. It fell only to 371 after twelve more iterations, from the ninth on mostly on one thread, and was stopped at landing, again without a database. Antenna repair on the global routes instead stopped in the incremental global routing with GRT-0232 (grt-final-13), and a soft blockage at channel R's west mouth raised the placement's overflow estimate (grt-final-12). Commit c5b3e9d therefore writes a database after the first detailed routing (`make drt`) and runs the antenna rounds from it (`make route`), so that the next run can stop between them without losing the routing. The first meter patch's run (route-final-2, commit 50e3b4f) had converged once and then looped on antenna repair. route-final-7, the final revision of the current RTL from an empty work folder, came out worse through global routing than grt-final-11 (-5.07 ns of setup, -1.67 ns of hold and 144 units of overflow after the repair and a new routing), for a cause not analysed. Its detailed routing, bounded at iteration 8, went from 87,968 to 1,354 violations and wrote the final revision's first routed database (5_2_drt.odb). Its four antenna rounds each began with more violations than the last had ended with (2,860 at the end), and fill and GDS followed. Its whole sign-off passed equivalence, gate-level simulation, crossings, IR drop, power, grid, macros, placement, antennas and clocks, with routing (540 rule violations, 161 shorts), DRC (100), LVS (58 shorts), setup (-5.057 ns, TNS -6,462 ns), hold (-0.776 ns), slew and capacitance (745 and 26) and utilization (61.5 %) open; no ECO stage was run. Its frozen group found 387 of the 389 south-edge pins moved by up to 30 um against the base's, because flow/pins.tcl began the east window at the lowest macro row's end, which the final revision's wider macro spacing moves; commit 51df1fd places the pins from the base's row plan, and the final revision's floorplan then has the base's signal pins exactly. With them (route-final-8) the tree stage ends at -1.51 ns and global routing before its repair at 76 units of overflow and -6.66 ns, about as route-final-7; that run was stopped in the repair at landing. The global routing probe on route-final-7's global placement reads 3,792 units against 3,403 for route-final-5's, and the frozen RTL placed again from an empty work folder gives exactly 3,403 (grt-final-14), so the current RTL's placement is less routable from the start; whether the changed logic or only the placer's different solution is the cause was not analysed.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
 - The core's reset state is held for nine cycles past the reset (710de0b). The core_reset run fails with the old hold of three cycles when a frame for another node follows an enable write and the shortest reset comes after the acknowledge, at a 41.2 ns ring clock (bench-rtl-5), but only at one phase in sixteen, and it passes with a hold of seven cycles in all (47 ns) as well: the margin beyond one ring period rests on the synchronizer's timing, which zero-delay simulation does not show.
 - The gate list restart sweep places a restart at the ports only within two edges, so a restart one edge before the base, which held GATE_RESYNC_STATE for about 600 cycles before the fix, is not caught for certain. The testbench's model expects entry 0 from the base for a time step that lands one to three samples before it, where the specification places such a restart at the sample that detects the step, at or past the base; no run makes such a step.
