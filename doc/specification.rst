@@ -16,7 +16,7 @@ RTL freeze
 
 The base RTL is frozen at commit 9d9d185 with ``TREE_DEPTH`` 7. The last changes before the freeze shortened the rule match, the tree levels' read enable and the seconds advance, each for a path that missed setup after the clock tree. A first freeze at commit 3f0b97e compared every key word in the rule stage, and global routing of that RTL did not converge, because the compares crowded channel R. Commit 9d9d185 selects the key word before a single compare again and keeps the rule stage's key copies at the banks (run record grt-39). From then on, a change to the base RTL needs a reason from a timing or sign-off report, a review finding or a failing test, and its commit message gives it. The final revision changes the frozen RTL only by the patch in eco/.
 
-Two changes have been made under the freeze. Commit e4e7339 starts the gate list's entry 0 at the base time after a restart shortly before it (the ptp run's restart sweep fails without it). Commit 710de0b holds the core's reset state for nine cycles past the reset, so that a ``ring_clk`` edge captures it with margin (section Configuration); the core_reset run fails without it, where a frame for another node right behind an enable write holds the answer back and the shortest reset at a 41.2 ns ring clock comes after the core's acknowledge. The margin beyond one ring clock period rests on the synchronizer's timing, which zero-delay simulation does not show.
+The base RTL has changed under the freeze only by commits e4e7339 (entry 0 of the gate list after a restart before its base time) and 710de0b (the core's reset state held for nine cycles past the reset).
 
 The outline is fixed with the freeze: a die of 2,144.1 x 1,532.1 um and a core of 2,141.28 x 1,527.12 um, with the row stack and pin placement of the floorplan scripts.
 
@@ -169,7 +169,7 @@ Gate control list
 
 The gate control list holds up to 256 entries, each a set of 32 gate states and an interval in nanoseconds. The active base time *B*, cycle time *C* and list length *N* are loaded from their pending registers by GATE_COMMIT. Cycle *n* starts at *B* + n x C. In each cycle entry 0 starts at the cycle start, and each following entry when the intervals of the earlier ones have passed. If the intervals add up to less than *C*, the last entry holds its gate states until the cycle ends. If they add up to more, the entry that reaches the cycle end is cut there and the entries after it are not used in that cycle. The cycle start, not the sum of the intervals, sets the phase, so the list never drifts.
 
-The list is stepped by comparing the registered PTP time with the next switch time, with the next entry read ahead. The list restarts after a core reset, a commit, the enabling of the list in CONTROL, and a time step, which for the list is time going back or moving forward by more than *C* between two edges. While the time is before *B* the gates hold GATE_RESYNC_STATE, and entry 0 starts at the first edge at which the time is at or past *B*. A restart is placed by the first time sample that the gates answer with GATE_RESYNC_STATE, which for a time step is the sample at which the step is detected. When that sample is before *B*, entry 0 takes effect at *B* also when *B* falls within the first cycles after the restart, since a copy of entry 0's gate states is kept beside the list memory. Otherwise a sequential divider computes (*t* + 4 us - *B*) modulo *C* for the time *t* at the restart, the stepper finds the entry that holds that position, and that entry takes effect with what is left of its interval when the time reaches *t* + 4 us, 595 cycles after the restart. Meanwhile, and while the list is disabled, the gates hold GATE_RESYNC_STATE and STATUS bit 1 is clear. The gates are in synchronization at most 800 cycles after a restart at or past *B*. A time step is detected three cycles after the stepper first sees the new time. Any change of the registered time other than an advance of at most 64 ns holds the stepper for those three cycles, so until the step is detected the gates keep the states in force before it, and from then until the restarted list takes effect they hold GATE_RESYNC_STATE. A smaller jump holds the stepper for three cycles. It then takes the entries whose switch times have passed, one every eight cycles until it has caught up, with one cycle more for each second boundary between two consecutive switch times and one more when a ring access takes the list memory in the cycle of the stepper's read. The stepper holds the next two entries, and if both are due when the hold ends, the first of them is skipped. If the time passes *t* + 4 us before the entry is found, the entry takes effect when it is found and the list then catches up as after a smaller jump.
+The list is stepped by comparing the registered PTP time with the next switch time, with the next entry read ahead. The list restarts after a core reset, a commit, the enabling of the list in CONTROL, and a time step, which for the list is time going back or moving forward by more than *C* between two edges. While the time is before *B* the gates hold GATE_RESYNC_STATE, and entry 0 starts at the first edge at which the time is at or past *B*. A restart is placed by the first time sample that the gates answer with GATE_RESYNC_STATE, which for a time step is the sample at which the step is detected. When that sample is before *B*, entry 0 takes effect at *B* also when *B* falls within the first cycles after the restart, since a copy of entry 0's gate states is kept beside the list memory. Otherwise a sequential divider computes (*t* + 4 us - *B*) modulo *C* for the time *t* at the restart, the stepper finds the entry that holds that position, and that entry takes effect with what is left of its interval when the time reaches *t* + 4 us, 595 cycles after the restart. Meanwhile, and while the list is disabled, the gates hold GATE_RESYNC_STATE and STATUS bit 1 is clear. The gates are in synchronization at most 800 cycles after a restart at or past *B*. A time step is detected three cycles after the stepper first sees the new time. Any change of the registered time other than an advance of at most 64 ns holds the stepper for those three cycles, so until the step is detected the gates keep the states in force before it, and from then until the restarted list takes effect they hold GATE_RESYNC_STATE. A smaller jump holds the stepper for three cycles. It then takes the entries whose switch times have passed, one every eight cycles until it has caught up, with one cycle more for each second boundary between two consecutive switch times and one more when a ring access takes the list memory in the cycle of the stepper's read. The stepper holds the next two entries, except in the seven cycles after it takes one, when it holds only the next while it reads the one after it (one cycle more in each of the two cases above). If both are due when the hold ends, the first of them is skipped. If only one is held, it is taken, the one after it is taken at the first edge after its read returns, and the others follow one every eight cycles as above. If the time passes *t* + 4 us before the entry is found, the entry takes effect when it is found and the list then catches up as after a smaller jump.
 
 Intervals shorter than 16 cycles (107.5 ns) are not supported. The stepper takes one entry per read, and an entry shorter than that is applied late, for less than its interval or not at all, but the switch times of the later entries do not move. After a restart before *B*, entry 0 can be applied for up to 8 cycles from *B* whatever its interval.
 
