@@ -24,7 +24,7 @@ Figures are from the run named beside each, and each run record names the commit
 | Setup after the clock tree, frozen RTL | within about 5 % of the period | -0.81 ns, TNS -31.6 ns (route-45); -0.53 ns, TNS -4.78 ns (grt-42); the platform's wire parasitics, which read about 1 ns better than sign-off on the rule stage. With the first wire parasitics fitted to sign-off's extraction (commit 2270327): -1.12 ns, TNS -129.4 ns (grt-48), where route-45's tree reads -1.80 ns, TNS -314.3 ns. The withdrawn delayed rule merge reached -0.41 ns (grt-46); hierarchical synthesis with the rule stage fenced into channel R -1.51 ns, TNS -715.5 ns (grt-49); the final revision's clock tree on the base -1.03 ns, TNS -109.2 ns (grt-50), with launch and capture clocks within 0.01 ns on the worst paths. With the key copies held beside their compares during placement, -0.26 ns at detailed placement and -0.50 ns after the tree, but 22,285 units of global routing overflow, so not kept (grt-57) | route-45, grt-42, grt-48, grt-46, grt-49, grt-50, grt-57 |
 | Clock tree fanout and register clock slew | 8 loads, 150 ps | met. eco-50 (frozen RTL) had 209.2 ps on 2 of 7,226 register clock pins at the typical corner, whose leaf buffer stood 275 um away | eco-62 sign-off, route-62 sign-off, eco-50 |
 | Global routing overflow | none | none for the current RTL and flow (route-62, and the ECO stage's routing in eco-62) and for the frozen RTL with channel S at 120 um (route-45, eco-50); 2 units in channel S with the column trees and gate copies now in the base's flow (grt-59); 22,285 with the key copies beside their compares (grt-57); 206 units in channel S at 105 um (route-44); 2 and 4 units at x 785 to 792 um in channel S (grt-48, eco-51); final revision 24 units with its macros 60 um apart, 1,139 at 30 um (route-final-3, grt-final-3), 15 units under one TopMetal1 strap in channel T with the new clock tree (grt-final-8), 10 after the repair and a new routing (grt-final-9), 144 after them with the current RTL (route-final-7) | route-62, route-final-7, route-45, eco-50, route-44, grt-48, eco-51, route-final-3, grt-final-3, grt-final-8, grt-final-9, grt-59, grt-57 |
-| DRC, LVS, routing, antennas | clean | base with the SRAM diodes before its ECO stage (route-63): sign-off's routing, DRC, LVS and antenna groups pass, and the project's strict antenna check of the GDS finds no SRAM gate over the limit and two standard-cell nets at 200.4 to 201.4 against 200, which the router's check reads at 197.9 to 199.7. Base clean in sign-off after the ECO stage's antenna step, without the SRAM diodes and not checked by the strict antenna check (DRC density not checked; LVS with the SRAMs as the kit's black boxes); its antenna rounds had left one net at 225.9 against 200. Final revision: 540 routing rule violations and 161 shorts, 100 DRC violations and 58 LVS shorts left by detailed routing bounded at iteration 8; antennas clean | route-63 (sign-off without record, strict antenna check), eco-62 sign-off, route-62 sign-off, route-final-7 sign-off |
+| DRC, LVS, routing, antennas | clean | base with the SRAM diodes before its ECO stage (route-63): sign-off's routing, DRC, LVS and antenna groups pass, and the project's strict antenna check of the GDS finds no SRAM gate over the limit and two standard-cell nets at 200.4 to 201.4 against 200, which the router's check reads at 197.9 to 199.7. Base clean in sign-off after the ECO stage's antenna step, without the SRAM diodes and not checked by the strict antenna check (DRC density not checked; LVS with the SRAMs as the kit's black boxes); its antenna rounds had left one net at 225.9 against 200. Final revision: 540 routing rule violations and 161 shorts, 100 DRC violations and 58 LVS shorts left by detailed routing bounded at iteration 8; antennas clean in sign-off's check, the strict antenna check not run | route-63 (sign-off without record, strict antenna check), eco-62 sign-off, route-62 sign-off, route-final-7 sign-off |
 | Static IR drop | 3 % per rail | 0.080 % on VDD and 0.090 % on VSS at the 290 feed points; final revision 0.133 % and 0.121 % | eco-62 sign-off, route-final-7 sign-off |
 | Utilization, cells over core less macros | about 48 % base, 52 % final | 49.4 % base after the ECO stage (check-place on eco-62), 48.8 % before it (route-62); final revision 61.5 % routed (route-final-7); 47.8 % for the frozen RTL after its ECO stage (eco-50, 46.5 % before it); final 49.0 %, 49.4 % and 48.9 % after global placement, before the clock tree (grt-final-1 recorded 54.9 %) | eco-62, route-62, route-final-7, eco-50, route-45, route-final-2, grt-final-3, route-final-3, grt-final-1 (check-place) |
 | Aspect ratio | near 1.4:1, long edge south | 1.399:1 (check-place) | route-45 |
@@ -33,7 +33,7 @@ Figures are from the run named beside each, and each run record names the commit
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with a test that fails without it (e4e7339, 710de0b; bench-rtl-4, bench-rtl-5). The RTL of 710de0b was taken from a clean checkout through `make signoff` to the ECO stage's GDS (route-62, eco-62; runs/route-62.rst, runs/eco-62.rst). The ECO layout has no routing, LVS, DRC or antenna violation and meets hold at every corner; a whole `signoff run --record` of it at af251fa gave SIGNOFF OPEN, 27 groups passed, with slack (setup -1.754 ns) and electrical (20 slew and 4 capacitance misses) open, which signoff/pending lists with their figures. The project's own checks pass on it, and the base's hand-off views were written from it. Commit 51df1fd, made after that run, changes the pin script without changing the base's floorplan. From commit 55fff26 the flow places antenna diodes at the SRAMs before global routing. route-63 built the base of 75c30ed from an empty work folder to the routed GDS, in which the project's strict antenna check finds no SRAM gate over the limit, but its ECO stage was stopped, so the layout that signoff/chabazite.toml judges has not been rebuilt with the diodes, and the sign-off figures above marked eco-62 are from the layout without them. The final revision of the same RTL was routed for the first time to GDS (route-final-7, detailed routing bounded at iteration 8) and judged by a whole sign-off: its routing, DRC, LVS, slack and electrical groups are open, it has no ECO stage run, and its south-edge pins had moved against the base's, which 51df1fd fixes; no layout of the final revision with the fixed pins has been routed, and no hand-off views of the final revision exist. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`. Those databases were on a machine that has since been replaced and are not rebuilt here.
+The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with a test that fails without it (e4e7339, 710de0b; bench-rtl-4, bench-rtl-5). The RTL of 710de0b was taken from a clean checkout through `make signoff` to the ECO stage's GDS (route-62, eco-62; runs/route-62.rst, runs/eco-62.rst). The ECO layout passes sign-off's routing, LVS, DRC and antenna groups and meets hold at every corner; the strict antenna check was not run on it, and the ECO GDS built from a clean checkout of fc04162, whose flow differs from af251fa's only in the pin script of 51df1fd, has three SRAM address nets at 244 to 267 against 200 in that check; a whole `signoff run --record` of it at af251fa gave SIGNOFF OPEN, 27 groups passed, with slack (setup -1.754 ns) and electrical (20 slew and 4 capacitance misses) open, which signoff/pending lists with their figures. The project's own checks pass on it, and the base's hand-off views were written from it. Commit 51df1fd, made after that run, changes the pin script without changing the base's floorplan. From commit 55fff26 the flow places antenna diodes at the SRAMs before global routing. route-63 built the base of 75c30ed from an empty work folder to the routed GDS, in which the project's strict antenna check finds no SRAM gate over the limit, but its ECO stage was stopped, so the layout that signoff/chabazite.toml judges has not been rebuilt with the diodes, and the sign-off figures above marked eco-62 are from the layout without them. The final revision of the same RTL was routed for the first time to GDS (route-final-7, detailed routing bounded at iteration 8) and judged by a whole sign-off: its routing, DRC, LVS, slack and electrical groups are open, it has no ECO stage run, and its south-edge pins had moved against the base's, which 51df1fd fixes; no layout of the final revision with the fixed pins has been routed, and no hand-off views of the final revision exist. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`. Those databases were on a machine that has since been replaced and are not rebuilt here.
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
