@@ -96,11 +96,12 @@ route: drt
 	  $(ORFS) $(DRT_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_route.tcl RUN_LOG_NAME_STEM=5_2_route; \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(DRT_SETTINGS))
 
-# ECO_ANTENNA repairs the antenna violations that the rounds left, on the filled database
-# (flow/antenna_eco.tcl); the ECO stage sets it for its own routing
+# ECO_ANTENNA gives diodes to the gate pins near an antenna limit and repairs the antenna
+# violations that the rounds left, on the filled database (flow/antenna_eco.tcl); the ECO stage
+# sets it for its own routing
 ECO_ANTENNA ?=
 final: route
-	$(call run_stage,final,route,$(FINAL_INPUTS) $(if $(ECO_ANTENNA),flow/antenna_eco.tcl flow/detail_route_args.tcl),$(RESULTS)/6_final.gds,\
+	$(call run_stage,final,route,$(FINAL_INPUTS) $(if $(ECO_ANTENNA),flow/antenna_eco.tcl flow/antenna_near.tcl flow/antenna_candidates.py flow/detail_route_args.tcl flow/global_route_layers.tcl),$(RESULTS)/6_final.gds,\
 	  $(if $(ECO_ANTENNA),$(ORFS) $(DRT_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_eco.tcl RUN_LOG_NAME_STEM=5_5_antenna_eco;) \
 	  $(ORFS) do-finish do-gds,$(if $(ECO_ANTENNA),ECO_ANTENNA=$(ECO_ANTENNA) $(DRT_SETTINGS)))
 
