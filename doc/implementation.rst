@@ -300,7 +300,9 @@ WEN and MEN need 0.31 to 0.45 ns of setup and REN -0.01 to 0.12 ns (clock slew 0
 Antennas
 ========
 
-The router's antenna check knows an SRAM only from its LEF, which gives each pin's share of the inner wiring and the diffusion of each output driver on Metal2 alone. The kit's antenna deck, run on the GDS, takes any diffusion on a net as protection on every layer. Neither shows a gate that a wire charges on a layer below the metal that joins its driver or diode. Nets into the SRAMs are the most exposed, because the inner wiring of an address pin already takes about a third of the limit (``ANTENNAMAXAREACAR`` 70.2 of 200 for ``A_ADDR[5]`` of the 256x48 macro). The flow therefore places an ``sg13g2_antennanp`` beside every SRAM input pin that logic drives and beside every gate input that an SRAM output drives, before global routing (flow/macro_diodes.tcl). Tied pins (the BIST inputs, ``A_DLY`` and ``B_DLY``) take none, because the tie cell of each group of eight is a driver that joins the net on Metal1. Legalization takes the channels' density blockages for hard ones, so the diodes are legalized with the blockages out and then held in place, and each blockage comes back without the rows that cells then take. The antenna rounds after detailed routing and the ECO stage's antenna step repair what the router's check still finds.
+The router's antenna check knows an SRAM only from its LEF, which gives each pin's share of the inner wiring and the diffusion of each output driver on Metal2 alone. The kit's antenna deck, run on the GDS, takes any diffusion on a net as protection on every layer. Neither shows a gate that a wire charges on a layer below the metal that joins its driver or diode. Nets into the SRAMs are the most exposed, because the inner wiring of an address pin already takes about a third of the limit (``ANTENNAMAXAREACAR`` 70.2 of 200 for ``A_ADDR[5]`` of the 256x48 macro). The flow therefore places an ``sg13g2_antennanp`` beside every SRAM input pin that logic drives and beside every gate input that an SRAM output drives, before global routing (flow/macro_diodes.tcl). Tied pins (the BIST inputs, ``A_DLY`` and ``B_DLY``) take none there, because the tie cell of each group of eight is a driver that joins the net on Metal1; the ECO stage's step below gives one to a tied pin that the router reads near the limit. Legalization takes the channels' density blockages for hard ones, so the diodes are legalized with the blockages out and then held in place, and each blockage comes back without the rows that cells then take. The antenna rounds after detailed routing and the ECO stage's antenna step repair what the router's check still finds.
+
+The router's check and the strict check of the GDS also differ by a little on standard-cell nets: in route-63 three gate pins that ``check_antennas`` read at 197.9 to 199.7 stood at 200.4 to 201.4 in the GDS. ``repair_antennas`` cannot be given a margin for them, because its ``-ratio_margin`` lowers only the limits of the partial ratios and not of the cumulative ones that these pins break. The ECO stage's antenna step therefore first gives a diode to every gate pin whose partial or cumulative ratio on some layer reaches 0.9 of that layer's limit by the router's reading (flow/antenna_near.tcl), a margin over five times the largest gap seen. It reads the ratios of each net from ``check_antennas -verbose``; since that takes about 30 ms a net, flow/antenna_candidates.py first drops the nets whose metal area over their smallest gate area cannot reach the fraction (on route-63's database it kept 14,341 of 47,778 nets, and a scan of all nets found the same 51 pins). The other cells are locked while the diodes are legalized, and only the nets that take a diode are routed again.
 
 The GDS is judged by the project's own check (``make antenna-strict``). It runs the kit's antenna deck, edited at run time so that a diode or a driver protects a gate only on the layers at and above the metal that joins it, and fails on any marker. The limits are the kit's, 200 for the cumulative metal ratio and 20 for the cumulative via ratio. On the base it took 19 min at 3 threads (route-63).
 
