@@ -304,7 +304,7 @@ The router's antenna check knows an SRAM only from its LEF, which gives each pin
 
 The router's check and the strict check of the GDS also differ by a little on standard-cell nets: in route-63 three gate pins that ``check_antennas`` read at 197.9 to 199.7 stood at 200.4 to 201.4 in the GDS. ``repair_antennas`` cannot be given a margin for them, because its ``-ratio_margin`` lowers only the limits of the partial ratios and not of the cumulative ones that these pins break. The ECO stage's antenna step therefore first gives a diode to every gate pin whose partial or cumulative ratio on some layer reaches 0.9 of that layer's limit by the router's reading (flow/antenna_near.tcl), a margin over five times the largest gap seen. It reads the ratios of each net from ``check_antennas -verbose``; since that takes about 30 ms a net, flow/antenna_candidates.py first drops the nets whose metal area over their smallest gate area cannot reach the fraction (on route-63's database it kept 14,341 of 47,778 nets, and a scan of all nets found the same 51 pins). The other cells are locked while the diodes are legalized, and only the nets that take a diode are routed again.
 
-The GDS is judged by the project's own check (``make antenna-strict``). It runs the kit's antenna deck, edited at run time so that a diode or a driver protects a gate only on the layers at and above the metal that joins it, and fails on any marker. The limits are the kit's, 200 for the cumulative metal ratio and 20 for the cumulative via ratio. On the base it took 19 min at 3 threads (route-63).
+The GDS is judged by the project's own check (``make antenna-strict``). It runs the kit's antenna deck, edited at run time so that a diode or a driver protects a gate only on the layers at and above the metal that joins it, and fails on any marker. The limits are the kit's, 200 for the cumulative metal ratio and 20 for the cumulative via ratio. On the base it took 19 min at 3 threads (route-63). It found two standard-cell nets over the limit on route-63's GDS, before the ECO stage, and no marker on eco-64's, after it.
 
 Clock trees
 ===========
