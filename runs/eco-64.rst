@@ -1,7 +1,7 @@
 eco-64: the ECO stage with the SRAM diodes, and diodes at the pins near an antenna limit
 ========================================================================================
 
-eco-64 is the ECO stage on route-63's routed layout (runs/route-63.rst), the base of the RTL of commit 710de0b with the SRAM diodes of flow/macro_diodes.tcl. ``make eco NUM_CORES=12`` was started at commit b015eef in the work folder that route-63 and the stopped eco-63 had left. Every stage up to the ECO work folder's global routing was up to date by its stamps (the ECO repair and the new global routing are eco-63's), so the run began at the ECO work folder's detailed routing. Its last stage, which runs flow/antenna_eco.tcl, began after commit c8a828b and ran that commit's flow/antenna_eco.tcl, flow/antenna_near.tcl and flow/antenna_candidates.py. The make had read the Makefile of b015eef, whose list of that stage's inputs does not name the two new files, so the stamp written for it differs from what the Makefile of c8a828b computes, and ``make eco`` at a later commit runs that stage (about 35 minutes at 12 threads) and the GDS again.
+eco-64 is the ECO stage on route-63's routed layout (runs/route-63.rst), the base of the RTL of commit 710de0b with the SRAM diodes of flow/macro_diodes.tcl. ``make eco NUM_CORES=12`` was started at commit b015eef in the work folder that route-63 and the stopped eco-63 had left. Every stage up to the ECO work folder's global routing was up to date by its stamps (the ECO repair and the new global routing are eco-63's), so the run began at the ECO work folder's detailed routing. Its last stage, which runs flow/antenna_eco.tcl, began after commit 2124cd4 and ran that commit's flow/antenna_eco.tcl, flow/antenna_near.tcl and flow/antenna_candidates.py. The make had read the Makefile of b015eef, whose list of that stage's inputs does not name the two new files, so the stamp written for it differs from what the Makefile of 2124cd4 computes, and ``make eco`` at a later commit runs that stage (about 35 minutes at 12 threads) and the GDS again.
 
 .. image:: eco-64.png
 
@@ -24,7 +24,7 @@ The five antenna rounds found 161, 6, 1, 1 and 1 nets over the rule and inserted
 Diodes near the limit
 ---------------------
 
-flow/antenna_near.tcl (commit c8a828b) then gave a diode to each gate pin that check_antennas reads at 0.9 of a limit or more. flow/antenna_candidates.py kept 14,537 of the 48,413 routed nets with gate pins, and 40 pins on 36 nets were at or above the fraction, from 1.066 (``_51433_/A2`` on net26555, the net that the rounds left) down to 0.902; five are on clock nets (the SRAM trunk's delay cell, three leaf delay cells and a register's clock pin)::
+flow/antenna_near.tcl (commit 2124cd4) then gave a diode to each gate pin that check_antennas reads at 0.9 of a limit or more. flow/antenna_candidates.py kept 14,537 of the 48,413 routed nets with gate pins, and 40 pins on 36 nets were at or above the fraction, from 1.066 (``_51433_/A2`` on net26555, the net that the rounds left) down to 0.902; five are on clock nets (the SRAM trunk's delay cell, three leaf delay cells and a register's clock pin)::
 
     antenna_near: 14537 routed nets checked, 40 gate pins at or above 90 % of an antenna limit
     antenna_near:   _51433_/A2                               net26555                             1.066

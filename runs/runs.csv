@@ -104,4 +104,4 @@ route-final-8,51df1fd (final revision with the base's pins; make final-layout FI
 grt-final-14,27645f4 (frozen RTL with the meter patches; make final-layout FINAL_STAGE=place in an empty work folder; 12 threads),global placement,not timed,not timed,not timed,probe 3403 (equal to route-final-5's placement),not routed,not measured,51636 (yosys),the global placement of the frozen RTL is rebuilt from the committed files; the current RTL's placements read 3792 and 3701
 route-63,75c30ed (make cts at 8 threads with the stage inputs of fc04162 then make eco at 12 threads; empty work folder),GDS and signoff run without --record before the ECO stage (SIGNOFF FAIL: 27 passed; open slack electrical; record failed against eco-62's figures),-2.152 (signoff slow func); -1.34 after the tree; -6.03 before and -3.33 after the repair at global routing; -1.79 final report,-404.6 (signoff); -388.0 after the tree; -747.6 after the repair at global routing,-0.238 (signoff slow); -0.168 (signoff fast),0,0 (router); signoff routing lvs drc antenna pass,939917 (signoff cell_area_um2),41725 (signoff synth_cells),1797 SRAM diodes (farthest 39.6 um from its pin); detailed routing 52393 to 0 in 15 iterations (99.5 min); antenna rounds 229 nets and 508 diodes then 6 and 6; strict antenna check of the GDS: no SRAM gate over the limit and 2 standard-cell nets at 200.4 to 201.4 (check_antennas 197.9 to 199.7); 236 slew and 8 capacitance misses
 eco-63,the ECO stage of make eco on route-63 (75c30ed; 12 threads),ECO repair and its new global routing (stopped),not routed,not routed,not routed,not measured,not routed,not measured,not counted,repair on sign-off parasitics: 198 buffers in 233 nets for slew capacitance and fanout and 87 setup buffers and 8 hold buffers; stopped in global routing because its detailed routing could not end in the time left
-eco-64,"make eco NUM_CORES=12 started at b015eef on route-63's work folder, from the ECO work folder's detailed routing; its last stage ran the flow/antenna_eco.tcl, flow/antenna_near.tcl and flow/antenna_candidates.py of c8a828b; signoff run --record at 2becef7",GDS and whole signoff run --record (SIGNOFF OPEN: 27 passed; open slack electrical),-1.972 (signoff slow func); -1.64 final report; -2.95 after the repair at the ECO stage's global routing,-349.6 (signoff); -198.6 final report,+0.015 (signoff fast); +0.081 (signoff slow),0,0 (router); signoff routing lvs drc antenna pass,954890 (signoff cell_area_um2),41725 (signoff synth_cells),83 more SRAM diodes at the ECO stage's global routing; detailed routing 52693 to 0 in 21 iterations (90.2 min at 12 threads); antenna rounds 161/274 6/11 1/1 1/1 1/1 with net26555 left; diodes at 40 gate pins on 36 nets at 0.902 to 1.066 of a limit (check_antennas) then one repair round; strict antenna check of the GDS passes (no marker); 13 slew and 1 capacitance misses at the slow corner; power 15.12 mW; IR 0.079 % VDD 0.088 % VSS
+eco-64,"make eco NUM_CORES=12 started at b015eef on route-63's work folder, from the ECO work folder's detailed routing; its last stage ran the flow/antenna_eco.tcl, flow/antenna_near.tcl and flow/antenna_candidates.py of 2124cd4; signoff run --record at 2becef7",GDS and whole signoff run --record (SIGNOFF OPEN: 27 passed; open slack electrical),-1.972 (signoff slow func); -1.64 final report; -2.95 after the repair at the ECO stage's global routing,-349.6 (signoff); -198.6 final report,+0.015 (signoff fast); +0.081 (signoff slow),0,0 (router); signoff routing lvs drc antenna pass,954890 (signoff cell_area_um2),41725 (signoff synth_cells),83 more SRAM diodes at the ECO stage's global routing; detailed routing 52693 to 0 in 21 iterations (90.2 min at 12 threads); antenna rounds 161/274 6/11 1/1 1/1 1/1 with net26555 left; diodes at 40 gate pins on 36 nets at 0.902 to 1.066 of a limit (check_antennas) then one repair round; strict antenna check of the GDS passes (no marker); 13 slew and 1 capacitance misses at the slow corner; power 15.12 mW; IR 0.079 % VDD 0.088 % VSS

@@ -8,7 +8,7 @@ The picture is the final database of run eco-64, the current RTL with its antenn
 
 ## Targets and results
 
-Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. grt-final-11 and route-final-5 are `make final-layout` at 7e03fd2 through global routing and into detailed routing (the later commits leave the final revision's stamps as they are). route-final-6 is `make final-layout` at e3a616b with detailed routing stopped after its iteration 14, grt-final-12 a trial of a soft blockage at channel R's west mouth through global placement, grt-final-13 a trial of antenna repair on the final revision's global routes, and grt-61 `make grt` of the base at 636b6cc with the repair despite overflow. grt-53 to grt-58 and grt-60 place the base with its key copies beside their compares (grt-57 is `make grt` at commits 6c28e27 and eec36dc), and grt-59 is `make grt` of the base at 9facb92. Commits e4e7339 and 710de0b changed the RTL under the freeze (the gate list's restart before its base time and the core's reset state seen by the ring node; run bench-rtl-4). route-62 is `make signoff` of that RTL in an empty work folder, with the flow of 27645f4, which commit fb2c6b6 also holds: the figures marked route-62 sign-off are from a whole `signoff run --record` of its routed database before the ECO stage (SIGNOFF OPEN, 27 groups passed), which runs/signoff.csv holds, and eco-62, its ECO stage, was stopped in detailed routing. eco-62, the ECO stage of that `make signoff`, was taken up again at commits 1fbfd9a and af251fa (the latter adds an antenna step to the ECO stage) and ran to its end: the figures marked eco-62 sign-off are from a whole `signoff run --record` of its layout at af251fa (SIGNOFF OPEN, 27 groups passed), which runs/signoff.csv now holds. route-final-7 is `make final-layout` of the same RTL with detailed routing bounded at iteration 8, taken through its antenna rounds to GDS and a whole sign-off at 1fbfd9a. Commit 51df1fd changes the pin placement script so that the final revision keeps the base's pins; it leaves the base's floorplan database byte for byte as it was, but its stamps differ, so `make signoff` at 51df1fd or later reruns the base from the floorplan stage, and eco-62's figures are those of af251fa. route-final-8 is `make final-layout FINAL_STAGE=grt` at 51df1fd, the final revision with the base's pins, stopped in its repair at global routing. grt-final-14 places the final revision of the frozen RTL again at 27645f4. bench-rtl-5 is the failing test of the reset state fix. route-63 is the base of commit 75c30ed, the first with antenna diodes at the SRAMs, built from an empty work folder to the routed GDS and judged by `signoff run` without `--record` before its ECO stage, which was stopped in its global routing (eco-63). eco-64 is that ECO stage taken up again by `make eco` started at b015eef; its last stage ran the diodes at gate pins near an antenna limit of commit c8a828b, and the figures marked eco-64 sign-off are from a whole `signoff run --record` of its layout at 2becef7 (SIGNOFF OPEN, 27 groups passed). The run records are in runs/, with the table of all runs in runs/runs.csv and the last recorded whole sign-off's figures (eco-64) in runs/signoff.csv.
+Figures are from the run named beside each, and each run record names the commit it ran. The routed runs route-36 and route-37 used the RTL and flow of commits 8578aa6 and 0e73a0d, before the RTL freeze. Runs route-44 and route-45 are the frozen RTL (9d9d185), route-45 with the flow of commit 9a42c88 (channel S at 120 um, repair at global routing). Both were taken to GDS and judged by a whole `signoff run --record`. Runs grt-46 (commit 4b2fb63, withdrawn), grt-47 (f7f8e82 with a trial step in the tree stage) and eco-45 (the ECO stage of bc02f94 on route-45's database) followed. eco-50 is `make eco` of commit 62aad71 on route-45's layout, the ECO stage's first run as committed into the chain that `make signoff` judges; the sign-off figures below marked eco-50 are from its whole `signoff run --record` (SIGNOFF OPEN, 25 groups passed), which runs/signoff.csv holds. Runs eco-49 and eco-51 (ECO variants, not kept) and grt-48 (fitted wire parasitics, commit 2270327) are recorded too. Runs eco-52, eco-53 and eco-54 are ECO rounds that keep the routed wires of unchanged nets (ECO_ROUTE=incremental, commit 5ba4b25 for eco-53 and eco-54), run by hand on eco-50's layout and then on eco-53's, each judged by the sign-off groups parasitics, slack, clocks, electrical, routing, antenna and placement; none was kept as the sign-off layout. route-final-2 (commit 50e3b4f), grt-final-3 (26afccf), grt-final-4 (a434078), and route-final-3 and grt-final-5 (612a36b, macros 60 and 90 um apart in their rows) are the final revision's layout runs. synth-hier-1 is a hierarchical synthesis of the frozen RTL, and grt-49 (a434078) the base with hierarchical synthesis and the rule stage fenced into channel R, a flow that was taken out again. grt-final-6, grt-final-7 and grt-final-8 (commit 18c4abc) take route-final-3's placement of the final revision through a clock tree built by strips and columns, grt-final-9 repairs grt-final-8's global routing with its overflow left (the steps that commit 2866a01 adds), grt-final-10 rebuilds it from a clean work folder at 2866a01, route-final-4 is the detailed routing of grt-final-9 stopped at landing, and grt-50 takes the base through the same tree; grt-51 and grt-52 held the base's key copies in their channels during placement and were stopped there. grt-final-11 and route-final-5 are `make final-layout` at 7e03fd2 through global routing and into detailed routing (the later commits leave the final revision's stamps as they are). route-final-6 is `make final-layout` at e3a616b with detailed routing stopped after its iteration 14, grt-final-12 a trial of a soft blockage at channel R's west mouth through global placement, grt-final-13 a trial of antenna repair on the final revision's global routes, and grt-61 `make grt` of the base at 636b6cc with the repair despite overflow. grt-53 to grt-58 and grt-60 place the base with its key copies beside their compares (grt-57 is `make grt` at commits 6c28e27 and eec36dc), and grt-59 is `make grt` of the base at 9facb92. Commits e4e7339 and 710de0b changed the RTL under the freeze (the gate list's restart before its base time and the core's reset state seen by the ring node; run bench-rtl-4). route-62 is `make signoff` of that RTL in an empty work folder, with the flow of 27645f4, which commit fb2c6b6 also holds: the figures marked route-62 sign-off are from a whole `signoff run --record` of its routed database before the ECO stage (SIGNOFF OPEN, 27 groups passed), which runs/signoff.csv holds, and eco-62, its ECO stage, was stopped in detailed routing. eco-62, the ECO stage of that `make signoff`, was taken up again at commits 1fbfd9a and af251fa (the latter adds an antenna step to the ECO stage) and ran to its end: the figures marked eco-62 sign-off are from a whole `signoff run --record` of its layout at af251fa (SIGNOFF OPEN, 27 groups passed), which runs/signoff.csv now holds. route-final-7 is `make final-layout` of the same RTL with detailed routing bounded at iteration 8, taken through its antenna rounds to GDS and a whole sign-off at 1fbfd9a. Commit 51df1fd changes the pin placement script so that the final revision keeps the base's pins; it leaves the base's floorplan database byte for byte as it was, but its stamps differ, so `make signoff` at 51df1fd or later reruns the base from the floorplan stage, and eco-62's figures are those of af251fa. route-final-8 is `make final-layout FINAL_STAGE=grt` at 51df1fd, the final revision with the base's pins, stopped in its repair at global routing. grt-final-14 places the final revision of the frozen RTL again at 27645f4. bench-rtl-5 is the failing test of the reset state fix. route-63 is the base of commit 75c30ed, the first with antenna diodes at the SRAMs, built from an empty work folder to the routed GDS and judged by `signoff run` without `--record` before its ECO stage, which was stopped in its global routing (eco-63). eco-64 is that ECO stage taken up again by `make eco` started at b015eef; its last stage ran the diodes at gate pins near an antenna limit of commit 2124cd4, and the figures marked eco-64 sign-off are from a whole `signoff run --record` of its layout at 2becef7 (SIGNOFF OPEN, 27 groups passed). The run records are in runs/, with the table of all runs in runs/runs.csv and the last recorded whole sign-off's figures (eco-64) in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Figures are from the run named beside each, and each run record names the commit
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with a test that fails without it (e4e7339, 710de0b; bench-rtl-4, bench-rtl-5). The RTL of 710de0b was taken through `make signoff` to the ECO stage's GDS twice. The current layout has antenna diodes at the SRAMs (flow/macro_diodes.tcl, commit 55fff26) and, from the ECO stage on, at every gate pin that the router's check reads at 0.9 of an antenna limit or more (flow/antenna_near.tcl, commit c8a828b). route-63 built it from an empty work folder at 75c30ed, and its ECO stage, eco-64, ran to the GDS (runs/route-63.rst, runs/eco-64.rst). That GDS passes sign-off's routing, LVS, DRC and antenna groups and the project's strict antenna check of the GDS, and meets hold at every corner; a whole `signoff run --record` of it at 2becef7 gave SIGNOFF OPEN, 27 groups passed, with slack (setup -1.972 ns) and electrical (13 slew and 1 capacitance misses at the slow corner) open, which signoff/pending lists with their figures, and the project's own checks pass on it. eco-64's last stage ran the scripts of c8a828b but was stamped by the Makefile of b015eef, so `make eco` at this commit runs that stage and the GDS again (about 35 minutes at 12 threads). The layout before the diodes (route-62, eco-62, at af251fa) passed the same sign-off groups with setup at -1.754 ns; the strict antenna check was not run on it, and the ECO GDS built from a clean checkout of fc04162, whose flow differs from af251fa's only in the pin script of 51df1fd, has three SRAM address nets at 244 to 267 against 200 in that check. The base's hand-off views were written from eco-62's layout, not yet from eco-64's. Commit 51df1fd, made after eco-62, changes the pin script without changing the base's floorplan. The final revision of the same RTL was routed for the first time to GDS (route-final-7, detailed routing bounded at iteration 8) and judged by a whole sign-off: its routing, DRC, LVS, slack and electrical groups are open, it has no ECO stage run, and its south-edge pins had moved against the base's, which 51df1fd fixes; no layout of the final revision with the fixed pins has been routed, and no hand-off views of the final revision exist. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`. Those databases were on a machine that has since been replaced and are not rebuilt here.
+The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with a test that fails without it (e4e7339, 710de0b; bench-rtl-4, bench-rtl-5). The RTL of 710de0b was taken through `make signoff` to the ECO stage's GDS twice. The current layout has antenna diodes at the SRAMs (flow/macro_diodes.tcl, commit 55fff26) and, from the ECO stage on, at every gate pin that the router's check reads at 0.9 of an antenna limit or more (flow/antenna_near.tcl, commit 2124cd4). route-63 built it from an empty work folder at 75c30ed, and its ECO stage, eco-64, ran to the GDS (runs/route-63.rst, runs/eco-64.rst). That GDS passes sign-off's routing, LVS, DRC and antenna groups and the project's strict antenna check of the GDS, and meets hold at every corner; a whole `signoff run --record` of it at 2becef7 gave SIGNOFF OPEN, 27 groups passed, with slack (setup -1.972 ns) and electrical (13 slew and 1 capacitance misses at the slow corner) open, which signoff/pending lists with their figures, and the project's own checks pass on it. eco-64's last stage ran the scripts of 2124cd4 but was stamped by the Makefile of b015eef, so `make eco` at this commit runs that stage and the GDS again (about 35 minutes at 12 threads). The layout before the diodes (route-62, eco-62, at af251fa) passed the same sign-off groups with setup at -1.754 ns; the strict antenna check was not run on it, and the ECO GDS built from a clean checkout of fc04162, whose flow differs from af251fa's only in the pin script of 51df1fd, has three SRAM address nets at 244 to 267 against 200 in that check. The base's hand-off views were written from eco-62's layout, not yet from eco-64's. Commit 51df1fd, made after eco-62, changes the pin script without changing the base's floorplan. The final revision of the same RTL was routed for the first time to GDS (route-final-7, detailed routing bounded at iteration 8) and judged by a whole sign-off: its routing, DRC, LVS, slack and electrical groups are open, it has no ECO stage run, and its south-edge pins had moved against the base's, which 51df1fd fixes; no layout of the final revision with the fixed pins has been routed, and no hand-off views of the final revision exist. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`. Those databases were on a machine that has since been replaced and are not rebuilt here.
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
@@ -44,7 +44,7 @@ Closed:
 - Hold at every corner after the ECO stage (eco-64, eco-62).
 - Equivalence, gate-level simulation, crossings, IR drop, power, placement, grid, macro and clock checks pass in sign-off on eco-64, eco-62 and route-62, and on the final revision's route-final-7; all but clocks on route-45 and on eco-50.
 - The project's own checks on eco-64's final database and GDS, on eco-62's final database, on route-62's routed database (before its ECO stage) and on eco-50's final database: four-state check, scan shift through all nine chains, check-place (utilization 49.7 %, 49.4 %, 48.8 % and 47.8 %), clock targets and power feed points pass, each with its failing case, and on eco-64 the strict antenna check of the GDS (`make antenna-strict`) passes and fails on its bad case.
-- The ECO stage is in the chain to the GDS (`make signoff` runs `make eco`). It repairs on sign-off's own parasitics of the routed layout and reads the SDC again, which removed the hold misses from the scan_in ports (eco-50), routes the repaired placement again, and repairs the antenna violations that the antenna rounds leave on the filled database (commit af251fa, eco-62), after a diode at every gate pin that the router's check reads at 0.9 of a limit or more (commit c8a828b, eco-64: 40 pins on 36 nets).
+- The ECO stage is in the chain to the GDS (`make signoff` runs `make eco`). It repairs on sign-off's own parasitics of the routed layout and reads the SDC again, which removed the hold misses from the scan_in ports (eco-50), routes the repaired placement again, and repairs the antenna violations that the antenna rounds leave on the filled database (commit af251fa, eco-62), after a diode at every gate pin that the router's check reads at 0.9 of a limit or more (commit 2124cd4, eco-64: 40 pins on 36 nets).
 - The final revision's RTL and testbench as patches in eco/ (`make final-src`); its twelve runs, mutants and coverage pass (signoff/chabazite_final.toml, in CI).
 - Hand-off views (`make handoff`): GDS, LEF abstract, Liberty models of the slow and fast corners each written in a session of its own, netlists with and without supplies, sign-off's SPEF, the SDC of both modes and the pin order, read back against the database. Written from eco-62's final layout of the current RTL (verdict_valid 4.917 ns slow, 2.078 ns fast), before that from route-62's routed layout and from eco-50's: 445 signal pins, outline 2,144.1 x 1,532.1 um, every clock-to-output arc faster in the fast model; the check fails on a slow model labelled as the fast one.
 
@@ -57,7 +57,7 @@ Open:
 - Hold is met at every corner after the ECO stage (eco-64, eco-62). Before it, -0.238 ns at the slow corner in route-63 and -0.037 ns on 9 endpoints at the fast corner, from the channel T relay's registers to the next relay's, and -0.007 ns on 3 at the slow corner (route-62). eco-50 missed by 0.026 ns on 3 endpoints at the fast corner.
 - Register clock slew is met in route-62 and eco-62. In eco-50 2 of 7,226 register clock pins (u_rule.gen_bank[1].prefix[3] and [5]) stood at 209.2 ps against 150 ps at the typical corner. Their leaf buffer stands 275 um above them, and drives only them and one dummy load. The ECO stage of commit 5ba4b25 moves such a buffer to its loads, which met the limit in eco-53 and eco-54.
 - The reset bypass's driver, a sg13g2_nand2_1 on 0.49 pF, is the worst slew in every routed run (4.6 ns; 5.04 ns in route-62 before its ECO stage; 3.33 ns at _66037_/A after it in eco-62, where place26945 drives 516.6 fF, and a stream-state SRAM's read data output drives 70.5 fF against 64 fF; in eco-64 the worst slews at the slow corner are _61864_/A1 and _56597_/A at 1.82 ns, not analysed). repair_design never saw it while the SDC held test_mode constant; the ECO stage of commit 1ea862b repairs with test_mode free and buffered it in eco-51, which was not routed.
-- signoff/chabazite.toml reads the ECO stage's layout (build/flow_eco). `make signoff` ran to its end at af251fa on route-62's work folder (eco-62). At 75c30ed the base was built again from an empty work folder (route-63, `make cts` then `make eco`), and eco-64 took its ECO stage to the GDS at b015eef and c8a828b, with `signoff run --record` and `make own-checks` run by hand after it; no single `make signoff` has run from an empty work folder to the end at one commit, and at this commit `make eco` runs the ECO work folder's last stage again (see Status).
+- signoff/chabazite.toml reads the ECO stage's layout (build/flow_eco). `make signoff` ran to its end at af251fa on route-62's work folder (eco-62). At 75c30ed the base was built again from an empty work folder (route-63, `make cts` then `make eco`), and eco-64 took its ECO stage to the GDS at b015eef and 2124cd4, with `signoff run --record` and `make own-checks` run by hand after it; no single `make signoff` has run from an empty work folder to the end at one commit, and at this commit `make eco` runs the ECO work folder's last stage again (see Status).
 - Sign-off's port skew at the slow corner rose from 0.268 ns (eco-45) to 0.426 ns (eco-50) against its bar of 0.5 ns (mean arrival 4.212 to 4.377 ns). Both runs routed the clock nets again after the repair, and the cause of the change was not analysed. route-62, before its ECO stage, reads 0.231 ns, eco-62 after it 0.241 ns, and eco-64 0.277 ns.
 - The final revision is not signed off and has no layout with the base's pins. Its meters came out far larger than planned: hierarchical synthesis gives the meter bank 8,278 cells and 121,388 um² (grt-final-4), against the estimate of about 2,500 cells, and the final revision places at 48.9 to 49.4 % before the clock tree (check-place), against the 43 to 45 % that 52 % after growth allows. On the base's floorplan global routing overflowed beside the rule banks (1,139 units, grt-final-3). With its macros 60 um apart in their rows (commit 612a36b, the outline and pins unchanged) the tree stage ends at -0.97 ns (TNS -102.6 ns) and global routing at 24 units of overflow in channel T (route-final-3); with 90 um at -1.60 ns and 37 units (grt-final-5). Global routing with overflow skips its repair, and there the clock tree's inner nets, which cross two to four macro rows, put the rule banks' registers at 9.43 ns of clock arrival, so setup stood at -10.33 ns and hold at -4.23 ns. Repairing anyway (commit 2f59293, reverted) took setup to -7.62 ns but its hold repair did not converge. route-final-3's detailed routing (14 threads) went from 79,784 violations after its first iteration to 1,212 after its tenth, and was stopped at landing. The tree's branch buffers had been moved across the rows: the tree builder took the channels' density blockages for hard ones and moved every branch buffer inside the boxes they formed with the macros to their edges, the strips' trees reached over the rows to some 660 registers west and east of them, and the leaf step pulled the trunk off the east channel. Commit 18c4abc gives the final revision (CLOCK_COLUMN_TREES) column trees, takes the blockages out while the tree is built, moves only leaf buffers and copies clock gates whose registers lie in several strips or columns. On route-final-3's placement the latest launch clock among the worst paths at global routing fell from 9.43 to 4.08 ns, and setup and hold before any repair from -10.33 and -4.23 to -4.19 and -1.57 ns (grt-final-8). Global routing still leaves 15 units of overflow under the TopMetal1 strap at x 1,387.5 um in channel T. Commit 2866a01 has the final revision repair anyway and route again from the start (GLOBAL_ROUTE_REPAIR_OVERFLOW), which on the same database ended at -2.45 ns of setup, -0.17 ns of hold and 10 units of overflow (grt-final-9). The worst paths left are the rule stage's first match and the core reset into the meters' charge registers. A clean `make final-layout FINAL_STAGE=grt` at 2866a01 gave exactly grt-final-8's figures through global routing (grt-final-10, stopped in its repair at landing). Detailed routing of grt-final-9's database went from 76,982 violations after its first iteration to 3,821 after its fifth and was stopped at landing (route-final-4), so the final revision is still not routed to the end. route-final-5, the same database routed again from a clean global routing at 10 threads, repeated route-final-4's counts and reached 120 violations after its sixteenth iteration, most of them shorts on Metal2 where channel R meets the west street among the meters' nets, and was stopped at landing, since its last iterations ran on one thread and removed one to eight violations each. route-final-6 (commit e3a616b) stops detailed routing after its iteration 14 so that a database is written: the first detailed routing repeated route-final-5's counts to 129 violations in 3.2 hours, then the antenna check found 398 violations, the repair inserted 649 diodes, and the detailed routing that follows each antenna round started again from 27,368 violations. It fell only to 371 after twelve more iterations, from the ninth on mostly on one thread, and was stopped at landing, again without a database. Antenna repair on the global routes instead stopped in the incremental global routing with GRT-0232 (grt-final-13), and a soft blockage at channel R's west mouth raised the placement's overflow estimate (grt-final-12). Commit c5b3e9d therefore writes a database after the first detailed routing (`make drt`) and runs the antenna rounds from it (`make route`), so that the next run can stop between them without losing the routing. The first meter patch's run (route-final-2, commit 50e3b4f) had converged once and then looped on antenna repair. route-final-7, the final revision of the current RTL from an empty work folder, came out worse through global routing than grt-final-11 (-5.07 ns of setup, -1.67 ns of hold and 144 units of overflow after the repair and a new routing), for a cause not analysed. Its detailed routing, bounded at iteration 8, went from 87,968 to 1,354 violations and wrote the final revision's first routed database (5_2_drt.odb). Its four antenna rounds each began with more violations than the last had ended with (2,860 at the end), and fill and GDS followed. Its whole sign-off passed equivalence, gate-level simulation, crossings, IR drop, power, grid, macros, placement, antennas and clocks, with routing (540 rule violations, 161 shorts), DRC (100), LVS (58 shorts), setup (-5.057 ns, TNS -6,462 ns), hold (-0.776 ns), slew and capacitance (745 and 26) and utilization (61.5 %) open; no ECO stage was run. Its frozen group found 387 of the 389 south-edge pins moved by up to 30 um against the base's, because flow/pins.tcl began the east window at the lowest macro row's end, which the final revision's wider macro spacing moves; commit 51df1fd places the pins from the base's row plan, and the final revision's floorplan then has the base's signal pins exactly. With them (route-final-8) the tree stage ends at -1.51 ns and global routing before its repair at 76 units of overflow and -6.66 ns, about as route-final-7; that run was stopped in the repair at landing. The global routing probe on route-final-7's global placement reads 3,792 units against 3,403 for route-final-5's, and the frozen RTL placed again from an empty work folder gives exactly 3,403 (grt-final-14), so the current RTL's placement is less routable from the start; whether the changed logic or only the placer's different solution is the cause was not analysed.
 - The surviving mutant is equivalent at the ports and is listed, not tested: the channel T relay's served flag never set, after which the relay's units repeat an access with the same word while the request is still up. In the final revision, a mutant that drops the reset of one meter word survives, because in zero-delay simulation the word's clock gate is open at the edge the reset ends and the bank loads zero anyway.
