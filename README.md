@@ -33,7 +33,7 @@ Figures are from the run named beside each, and each run record names the commit
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with a test that fails without it (e4e7339, 710de0b; bench-rtl-4, bench-rtl-5). The RTL of 710de0b was taken through `make signoff` to the ECO stage's GDS twice. The current layout has antenna diodes at the SRAMs (flow/macro_diodes.tcl, commit 55fff26) and, from the ECO stage on, at every gate pin that the router's check reads at 0.9 of an antenna limit or more (flow/antenna_near.tcl, commit 2124cd4). route-63 built it from an empty work folder at 75c30ed, and its ECO stage, eco-64, ran to the GDS (runs/route-63.rst, runs/eco-64.rst). That GDS passes sign-off's routing, LVS, DRC and antenna groups and the project's strict antenna check of the GDS, and meets hold at every corner; a whole `signoff run --record` of it at 2becef7 gave SIGNOFF OPEN, 27 groups passed, with slack (setup -1.972 ns) and electrical (13 slew and 1 capacitance misses at the slow corner) open, which signoff/pending lists with their figures, and the project's own checks pass on it. eco-64's last stage ran the scripts of 2124cd4 but was stamped by the Makefile of b015eef, so `make eco` at this commit runs that stage and the GDS again (about 35 minutes at 12 threads). The layout before the diodes (route-62, eco-62, at af251fa) passed the same sign-off groups with setup at -1.754 ns; the strict antenna check was not run on it, and the ECO GDS built from a clean checkout of fc04162, whose flow differs from af251fa's only in the pin script of 51df1fd, has three SRAM address nets at 244 to 267 against 200 in that check. The base's hand-off views were written from eco-62's layout, not yet from eco-64's. Commit 51df1fd, made after eco-62, changes the pin script without changing the base's floorplan. The final revision of the same RTL was routed for the first time to GDS (route-final-7, detailed routing bounded at iteration 8) and judged by a whole sign-off: its routing, DRC, LVS, slack and electrical groups are open, it has no ECO stage run, and its south-edge pins had moved against the base's, which 51df1fd fixes; no layout of the final revision with the fixed pins has been routed, and no hand-off views of the final revision exist. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`. Those databases were on a machine that has since been replaced and are not rebuilt here.
+The design is not signed off. The base RTL is frozen at commit 9d9d185 (specification, section RTL freeze), and the outline with it; two fixes have been made under the freeze since, each with a test that fails without it (e4e7339, 710de0b; bench-rtl-4, bench-rtl-5). The RTL of 710de0b was taken through `make signoff` to the ECO stage's GDS twice. The current layout has antenna diodes at the SRAMs (flow/macro_diodes.tcl, commit 55fff26) and, from the ECO stage on, at every gate pin that the router's check reads at 0.9 of an antenna limit or more (flow/antenna_near.tcl, commit 2124cd4). route-63 built it from an empty work folder at 75c30ed, and its ECO stage, eco-64, ran to the GDS (runs/route-63.rst, runs/eco-64.rst). That GDS passes sign-off's routing, LVS, DRC and antenna groups and the project's strict antenna check of the GDS, and meets hold at every corner; a whole `signoff run --record` of it at 2becef7 gave SIGNOFF OPEN, 27 groups passed, with slack (setup -1.972 ns) and electrical (13 slew and 1 capacitance misses at the slow corner) open, which signoff/pending lists with their figures, and the project's own checks pass on it. eco-64's last stage ran the scripts of 2124cd4 but was stamped by the Makefile of b015eef, so `make eco` at this commit runs that stage and the GDS again (about 35 minutes at 12 threads). That rerun would not give eco-64's layout: flow/antenna_eco.tcl writes its result over its input, the ECO work folder's 5_route.odb, so a second run of the stage starts from a database that already has its diodes. With the ECO work folder removed, `make eco` rebuilds it from its global routing on, as eco-63 and eco-64 did. The layout before the diodes (route-62, eco-62, at af251fa) passed the same sign-off groups with setup at -1.754 ns; the strict antenna check was not run on it, and the ECO GDS built from a clean checkout of fc04162, whose flow differs from af251fa's only in the pin script of 51df1fd, has three SRAM address nets at 244 to 267 against 200 in that check. The base's hand-off views were written from eco-62's layout, not yet from eco-64's. Commit 51df1fd, made after eco-62, changes the pin script without changing the base's floorplan. The final revision of the same RTL was routed for the first time to GDS (route-final-7, detailed routing bounded at iteration 8) and judged by a whole sign-off: its routing, DRC, LVS, slack and electrical groups are open, it has no ECO stage run, and its south-edge pins had moved against the base's, which 51df1fd fixes; no layout of the final revision with the fixed pins has been routed, and no hand-off views of the final revision exist. The frozen RTL before the fixes was taken to GDS in route-44 and route-45 and, through the ECO stage, in eco-45 and eco-50, each judged by a whole `signoff run --record`. Those databases were on a machine that has since been replaced and are not rebuilt here.
 
 Closed:
 - Specification, interface, floorplan and review documents in doc/, with the second review's cases and their status.
